@@ -213,7 +213,6 @@ $(eval $(call top_stage,scan,floorplan.odb,scan.odb))
 $(eval $(call top_stage,pdn,scan.odb,pdn.odb))
 $(eval $(call top_stage,global_place,pdn.odb,global_place.odb))
 $(eval $(call top_stage,detail_place,global_place.odb,placed.odb))
-$(eval $(call top_stage,global_route,cts.odb,global_route.odb,-gui))
 
 # Floorplan check
 top-check: $(TOP)/placed.odb
@@ -243,10 +242,11 @@ $(TOP)/$(1).sum: $(TOP)/$(2) $(TOP_COMMON) flow/top/backend.tcl flow/top/$(1).tc
 
 $(TOP)/$(3): $(TOP)/$(1).sum
 	mkdir -p $(TOP)/logs
-	$(TOP_OPENROAD) flow/top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+	$(TOP_OPENROAD) $(4) flow/top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
 $(eval $(call top_backend_stage,cts,placed.odb,cts.odb))
+$(eval $(call top_backend_stage,global_route,cts.odb,global_route.odb,-gui))
 $(eval $(call top_backend_stage,detail_route,global_route.odb,routed.odb))
 $(eval $(call top_backend_stage,finish,routed.odb,final.odb))
 

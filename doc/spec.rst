@@ -325,6 +325,10 @@ cycle W + 5 + L, where L is the error latency register (0 to 31), with
 ``err_valid``. Bit i is 1 when the error of symbol i is negative. The
 alignment delay holds the F19 regressors of the last 32 cycles and selects
 those of word W when its error signs leave the error input register.
+That register takes all 48 signs as they come, together with a copy of the
+LMS phase of the same cycle, and the sign of the selected phase in each tile
+is picked from the two at the start of the sum, so the port reaches its
+register without logic.
 
 For each tap, over the eight selected phases whose regressor is valid, with a
 product bit z = err XOR regressor sign:
@@ -383,7 +387,10 @@ GAIN_INIT      gain accumulator loaded with g x 256          A + 3
 STEP           mu_g and mu_d; load count bumps               end of A
 =============  ============================================  =============
 
-"A + 3" means the load is step 1 of the scheduler in cycle A + 3. Because
+The held word set is copied into core registers at the end of A, and the
+load commands are formed from that copy in A + 1, so every path from the
+``pclk`` registers ends on a core register close to them, with no logic
+between. "A + 3" means the load is step 1 of the scheduler in cycle A + 3. Because
 every write bumps the tap's load count, updates computed from words latched
 before the write are dropped, and the changed error latency, phase and steps
 take effect before any update with the new tag is applied.

@@ -2,8 +2,9 @@
 // synchronized request high and the acknowledge low, the masked fields of the
 // held word set update the core copy, the live values are captured, a load
 // command is issued for every tap concerned and the acknowledge rises. The held
-// set stays stable until the APB side sees the acknowledge, so the delay is
-// converted to word, offset and fraction from it in cycle A + 1.
+// word set is copied into core registers at the end of A, so every path from
+// the held set ends on a register beside it with no logic in between, and the
+// delay is converted to word, offset and fraction from the copy in cycle A + 1.
 
 `include "ffe_params.vh"
 
@@ -97,7 +98,15 @@ module config_core (
     // Every masked tap field and a masked CTRL issue a load, which bumps the
     // tap's load count in the scheduler even when no value is written.
     reg [NUM_TAPS-1:0] command_valid;
+    wire               command_clk;
     wire               load_clk;
+
+    clock_gate command_gate (
+        .clk(clk),
+        .enable(apply | core_reset),
+        .test_enable(scan_en),
+        .gated_clk(command_clk)
+    );
 
     clock_gate load_gate (
         .clk(clk),
@@ -142,7 +151,14 @@ module config_core (
                 end
             end
 
-            // Command at the end of A
+            // Command and copy of the tap fields at the end of A
+            reg        command_enable_written;
+            reg        command_delay_written;
+            reg        command_gain_written;
+            reg        command_enable;
+            reg [7:0]  command_gain;
+            reg [16:0] command_delay;
+
             always @(posedge clk) begin
                 if (core_reset) begin
                     command_valid[tap] <= 1'b0;
@@ -151,24 +167,33 @@ module config_core (
                 end
             end
 
+            always @(posedge command_clk) begin
+                command_enable_written <= mask_tap_ctrl;
+                command_delay_written <= mask_delay;
+                command_gain_written <= mask_gain;
+                command_enable <= held_enable[tap];
+                command_gain <= held_gain[8 * tap +: 8];
+                command_delay <= held_delay[17 * tap +: 17];
+            end
+
             // Delay conversion in A + 1
             // The integer delay is 16 x + y with y below 16, so its word is x / 3
             // and its offset is 16 (x mod 3) + y. We take x / 3 as (171 x) >> 9,
             // exact for every x below 512, and x mod 3 as (x + x / 3) mod 4.
-            assign coarse_delay = held_delay[17 * tap + 8 +: 9];
+            assign coarse_delay = command_delay[8 +: 9];
             assign word_product = {8'd0, coarse_delay} * 17'd171;
             assign word = word_product[16:9];
             assign word_remainder = coarse_delay[1:0] + word[1:0];
 
             always @(posedge load_clk) begin
-                load_enable_written[tap] <= mask_tap_ctrl;
-                load_delay_written[tap] <= mask_delay;
-                load_gain_written[tap] <= mask_gain;
-                load_enable[tap] <= held_enable[tap];
-                load_gain[8 * tap +: 8] <= held_gain[8 * tap +: 8];
+                load_enable_written[tap] <= command_enable_written;
+                load_delay_written[tap] <= command_delay_written;
+                load_gain_written[tap] <= command_gain_written;
+                load_enable[tap] <= command_enable;
+                load_gain[8 * tap +: 8] <= command_gain;
                 load_delay_word[8 * tap +: 8] <= word;
-                load_delay_offset[6 * tap +: 6] <= {word_remainder, held_delay[17 * tap + 4 +: 4]};
-                load_delay_frac[4 * tap +: 4] <= held_delay[17 * tap +: 4];
+                load_delay_offset[6 * tap +: 6] <= {word_remainder, command_delay[4 +: 4]};
+                load_delay_frac[4 * tap +: 4] <= command_delay[0 +: 4];
             end
 
             always @(posedge clk) begin

@@ -32,33 +32,37 @@ module lms_engine (
     localparam integer ROW_BITS = 3 * SIGN_BITS + 2 * NUM_TAPS;
 
     // Error input register
-    // Only the signs of the selected phase in each tile are registered. The
-    // phase select comes from a configuration register, so the 6:1 choice sits
-    // in front of the register and A1 starts from flops.
-    reg [7:0] selected_sign;
-    reg [7:0] error_bit;
-    reg       error_valid;
-
-    integer tile;
-    always @(*) begin
-        for (tile = 0; tile < 8; tile = tile + 1) begin
-            case (lms_phase)
-                3'd0: selected_sign[tile] = err_sign[6 * tile];
-                3'd1: selected_sign[tile] = err_sign[6 * tile + 1];
-                3'd2: selected_sign[tile] = err_sign[6 * tile + 2];
-                3'd3: selected_sign[tile] = err_sign[6 * tile + 3];
-                3'd4: selected_sign[tile] = err_sign[6 * tile + 4];
-                default: selected_sign[tile] = err_sign[6 * tile + 5];
-            endcase
-        end
-    end
+    // The error signs are registered at the port as they come, with a copy of
+    // the phase select taken in the same cycle, and the selected phase of each
+    // tile is picked from the two registers at the start of A1. The choice is
+    // the same as one made in front of the register, and the port reaches its
+    // register without logic.
+    reg [47:0] error_word;
+    reg [2:0]  error_phase;
+    reg        error_valid;
+    reg [7:0]  error_bit;
 
     always @(posedge clk) begin
-        error_bit <= selected_sign;
+        error_word <= err_sign;
+        error_phase <= lms_phase;
         if (core_reset) begin
             error_valid <= 1'b0;
         end else begin
             error_valid <= err_valid;
+        end
+    end
+
+    integer tile;
+    always @(*) begin
+        for (tile = 0; tile < 8; tile = tile + 1) begin
+            case (error_phase)
+                3'd0: error_bit[tile] = error_word[6 * tile];
+                3'd1: error_bit[tile] = error_word[6 * tile + 1];
+                3'd2: error_bit[tile] = error_word[6 * tile + 2];
+                3'd3: error_bit[tile] = error_word[6 * tile + 3];
+                3'd4: error_bit[tile] = error_word[6 * tile + 4];
+                default: error_bit[tile] = error_word[6 * tile + 5];
+            endcase
         end
     end
 

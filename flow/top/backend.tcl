@@ -29,6 +29,18 @@ set tile_latency_limit 903.0
 set macro_tap_reach 40.0
 set macro_buffer_delay 30.0
 
+# The SRAMs' read clock comes this much after the registers (ps). The read address
+# is formed by the schedulers in the cycle of the read and misses setup at the pin
+# by up to 0.37 ns after placement, while the read data has about 0.25 ns to spare
+# and the address's hold about 60 ps, so the read clock takes some of that slack.
+set sram_read_clock_delay 100.0
+
+# Global route
+# The platform's adjustment on every layer. A region adjustment over the tiles was
+# tried to free M6 and M7 there, but it took capacity away instead (M6 derated by
+# 44.8% with it against 27.6% without, with GRT-0114 underflow warnings).
+set routing_adjustment 0.25
+
 # Timing repair
 set setup_margin 0
 set hold_margin 5
@@ -44,6 +56,61 @@ set bump_size 16.0
 # Plain fillers only: the kit's decap cells carry M1 inside, which can clash with the
 # router's M1 pin access.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Repeaters over the tiles
+# Repair spaces its repeaters along the long nets without regard to the tiles, so a
+# cell that lands on a tile is moved to the nearest free ground at its height or
+# along it: the channel (or end) to either side, or the band above or below. Wide
+# repeaters moved into a channel are narrowed to BUFx4f, of which a channel row
+# holds four. The same is done after placement.
+proc move_off_tiles {} {
+    global tile_master macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {round(($macro_halo + 0.108) * $dbu)}]
+    set row_step [expr {round(0.27 * $dbu)}]
+    set tile_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            set box [$inst getBBox]
+            lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set middle [expr {$x + $width / 2}]
+        foreach tile $tile_boxes {
+            lassign $tile low bottom high top
+            if {$middle < $low || $middle >= $high || $y + $height <= $bottom || $y >= $top} {
+                continue
+            }
+            set moves [list \
+                [list [expr {$middle - $low}] channel [expr {$low - $clearance - $width}] $y] \
+                [list [expr {$high - $middle}] channel [expr {$high + $clearance}] $y] \
+                [list [expr {$y - $bottom + $height}] band $x [expr {($bottom - $clearance) / $row_step * $row_step - $height}]] \
+                [list [expr {$top - $y}] band $x [expr {($top + $clearance + $row_step - 1) / $row_step * $row_step}]]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance place x y
+            if {$place eq "channel" && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavor]
+                && $drive > 4} {
+                $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
+                if {$x < $low} {
+                    set x [expr {$low - $clearance - [[$inst getMaster] getWidth]}]
+                }
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
 
 # Session
 proc read_top_constraints {} {
@@ -158,7 +225,8 @@ proc ports_matching {patterns} {
 }
 
 # Insertion delay of a tile from its Liberty view: the mean of the earliest and latest
-# clock tree paths, rising, at a corner (slow or fast)
+# clock tree paths, rising, at a corner (slow or fast). A view with an ideal clock
+# has no such paths, and none.
 proc tile_insertion_delay {corner} {
     set liberty [set ::tile_lib_$corner]
     set channel [open $liberty]
@@ -167,10 +235,9 @@ proc tile_insertion_delay {corner} {
     set found {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
         set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}]
-        if {![regexp $pattern $text -> value]} {
-            error "No $type on the clock pin of $liberty"
+        if {[regexp $pattern $text -> value]} {
+            lappend found $value
         }
-        lappend found $value
     }
     return [mean $found]
 }

@@ -40,16 +40,16 @@ set edge_offset [expr {$macro_halo + 1.0}]
 set stations {}
 set first [[lindex $tiles 0] getBBox]
 lappend stations [dict create name west x [expr {double([$first xMin]) / $dbu - $edge_offset}] \
-    limit [expr {([$first xMin] + [$first xMax]) / 2}] tile [lindex $tiles 0]]
+    limit [expr {([$first xMin] + [$first xMax]) / 2}]]
 for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
     set west [[lindex $tiles $index] getBBox]
     set east [[lindex $tiles [expr {$index + 1}]] getBBox]
     lappend stations [dict create name channel$index x [expr {double([$west xMax] + [$east xMin]) / 2 / $dbu}] \
-        limit [expr {([$east xMin] + [$east xMax]) / 2}] tile [lindex $tiles [expr {$index + 1}]]]
+        limit [expr {([$east xMin] + [$east xMax]) / 2}]]
 }
 set last [[lindex $tiles end] getBBox]
 lappend stations [dict create name east x [expr {double([$last xMax]) / $dbu + $edge_offset}] \
-    limit [[$block getDieArea] xMax] tile ""]
+    limit [[$block getDieArea] xMax]]
 set root_index [expr {[llength $stations] / 2}]
 
 proc station_of {inst} {
@@ -107,9 +107,20 @@ foreach iterm [concat $sram_clocks $tile_clocks] {
     $iterm disconnect
 }
 puts "Clock pins taken off the core clock: [llength $sram_clocks] of SRAMs, [llength $tile_clocks] of tiles"
+
+# Clock gates
+# A gate's branch ends later than the registers beside it by the gate and the
+# branch's own tree, so its clock pin is taken off too and joins the tree that much
+# earlier, once both are built.
+set gate_clocks {}
 set members [dict create]
 foreach iterm [$clock_net getITerms] {
-    dict lappend members [station_of [$iterm getInst]] $iterm
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_clocks $iterm
+        $iterm disconnect
+    } else {
+        dict lappend members [station_of [$iterm getInst]] $iterm
+    }
 }
 
 # Trunk
@@ -176,9 +187,62 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets pclk $gated_nets] " "] \
 report_cts
 
 # Legal tree, with clocks propagated
+# Each gate starts on its station's tap, where its branch's delay is measured.
 detailed_placement
+foreach iterm $gate_clocks {
+    set station [lindex $stations [station_of [$iterm getInst]]]
+    $iterm connect [[[$block findInst clock_tap_[dict get $station name]] findITerm Y] getNet]
+}
 read_top_constraints
 estimate_parasitics -placement
+
+# Buffers of each station's own tree, which a gate or macro may join: never a net
+# behind a gate, or of the APB clock
+set station_buffers [dict create]
+for {set index 0} {$index < [llength $stations]} {incr index} {
+    set tap [$block findInst clock_tap_[dict get [lindex $stations $index] name]]
+    if {$tap eq "NULL"} {
+        continue
+    }
+    set pending [list [[$tap findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match clkbuf* [$inst getName]]} {
+                dict set station_buffers [$inst getName] $index
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+
+# Registers behind each gate
+set gate_of [dict create]
+set count 0
+foreach iterm $gate_clocks {
+    set gate [$iterm getInst]
+    incr count
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                dict set gate_of [$inst getName] gate$count
+            } elseif {[string match clkbuf* [$inst getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    dict set gate_pins gate$count [sta::find_pin [$gate getName]/CLK]
+    dict set gate_iterms gate$count $iterm
+}
 
 # Balance
 # Arrivals are measured at the slow corner and evened out by buffers in front of a
@@ -219,58 +283,62 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Registers' arrivals with their station and the driver of their leaf (an STA instance)
+# Registers' arrivals with their group, a station or the gate they stand behind, and
+# the driver of their leaf (an STA instance)
 proc register_arrivals {} {
+    global gate_of
     set found {}
     foreach pin [dict get [clock_sinks] register] {
         set time [clock_arrival $pin slow]
         if {$time eq ""} {
             continue
         }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set group [expr {[dict exists $gate_of [$inst getName]] ? [dict get $gate_of [$inst getName]] : "station[station_of $inst]"}]
         set driver [[lindex [sta::net_driver_pins [$pin net]] 0] instance]
-        lappend found [list [station_of [[sta::sta_to_db_pin $pin] getInst]] $driver $time]
+        lappend found [list $group $driver $time]
     }
     return $found
 }
 
 # Leaves
-set by_station [dict create]
+set by_group [dict create]
 set by_leaf [dict create]
 foreach entry [register_arrivals] {
-    lassign $entry index driver time
-    dict lappend by_station $index $time
+    lassign $entry group driver time
+    dict lappend by_group $group $time
     dict lappend by_leaf $driver $time
-    dict set leaf_station $driver $index
+    dict set leaf_group $driver $group
 }
 set leaf_count 0
 dict for {driver times} $by_leaf {
     if {[string match ICG* [[$driver cell] name]]} {
-        set pin [$driver find_pin CLK]
+        continue
     } elseif {[string match clkbuf* [get_full_name $driver]]} {
         set pin [$driver find_pin A]
     } else {
         continue
     }
-    set goal [median [dict get $by_station [dict get $leaf_station $driver]]]
+    set goal [median [dict get $by_group [dict get $leaf_group $driver]]]
     set count [expr {round(($goal - [mean $times]) / $stage_delay)}]
     if {$count > 0} {
         pad leaf[incr leaf_count] $pin $count
     }
 }
-lappend balance_lines "Leaves padded to their station's median register: $leaf_count"
+lappend balance_lines "Leaves padded to their station's or gate's median register: $leaf_count"
 estimate_parasitics -placement
 
-# Station means, and the SRAMs' and tiles' clock pins
+# Means of the stations and of the gates' branches, and the SRAMs' and tiles' clock pins
 set balanced_pins [dict create]
 proc balance_arrivals {} {
     global balanced_pins
     set times [dict create]
-    set by_station [dict create]
+    set by_group [dict create]
     foreach entry [register_arrivals] {
-        dict lappend by_station [lindex $entry 0] [lindex $entry 2]
+        dict lappend by_group [lindex $entry 0] [lindex $entry 2]
     }
-    foreach index [lsort -integer [dict keys $by_station]] {
-        dict set times station$index [mean [dict get $by_station $index]]
+    foreach group [lsort -dictionary [dict keys $by_group]] {
+        dict set times $group [mean [dict get $by_group $group]]
     }
     dict for {key pin} $balanced_pins {
         dict set times $key [clock_arrival $pin slow]
@@ -285,16 +353,25 @@ proc values_of {times pattern} {
 # The pin in front of which a key's padding goes
 set padded_pins [dict create]
 proc padded_pin {key} {
-    global stations padded_pins
+    global stations padded_pins gate_pins
     if {[regexp {^station([0-9]+)$} $key -> index]} {
         return [sta::find_pin clock_tap_[dict get [lindex $stations $index] name]/A]
+    }
+    if {[string match gate* $key]} {
+        return [dict get $gate_pins $key]
     }
     return [dict get $padded_pins $key]
 }
 
 proc goal_of {key} {
-    global target tile_inside
-    return [expr {[string match tile* $key] ? $target - $tile_inside : $target}]
+    global target tile_inside read_clock_keys sram_read_clock_delay
+    if {[string match tile* $key]} {
+        return [expr {$target - $tile_inside}]
+    }
+    if {$key in $read_clock_keys} {
+        return [expr {$target + $sram_read_clock_delay}]
+    }
+    return $target
 }
 
 # Rounds of measuring and padding, for the keys that match a pattern, until each is
@@ -366,15 +443,10 @@ puts $line
 lappend balance_lines $line
 settle station*
 
-# Clock buffers of the SRAMs and tiles
-# Each SRAM and tile clock pin gets a buffer of its own beside it, since its load is
-# many registers' worth. The buffer joins the clock net near it whose arrival comes
-# closest below the pin's goal, less the buffer's delay: the trunk, the spine or the
-# station's tap, or a net of the station's tree within reach. Where the first guess
-# of that delay was short, the buffer moves to an earlier net once it is measured.
-# Padding in front of the buffer then makes up the rest.
+# Clock nets near a pin: the spine, the station's tap and the trunk at its station,
+# and the nets of its station's tree whose buffer is within reach
 proc clock_sources {index pin_x pin_y} {
-    global trunk nodes stations block dbu macro_tap_reach
+    global trunk nodes stations block dbu macro_tap_reach station_buffers
     set sources [list [dict get $nodes $index]]
     set tap [$block findInst clock_tap_[dict get [lindex $stations $index] name]]
     if {$tap ne "NULL"} {
@@ -384,10 +456,11 @@ proc clock_sources {index pin_x pin_y} {
         lappend sources [dict get $trunk $index]
     }
     set reach [expr {$macro_tap_reach * $dbu}]
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]] || [station_of $inst] != $index} {
+    dict for {name station} $station_buffers {
+        if {$station != $index} {
             continue
         }
+        set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
             lappend sources [[$inst findITerm Y] getNet]
@@ -421,6 +494,30 @@ proc pick_source {sources goal} {
     return [expr {$best ne "" ? [list $best $best_time] : [list $earliest $earliest_time]}]
 }
 
+# Gates
+# Each gate moves to the clock net near it whose arrival comes closest below the
+# target less its branch's delay, as measured on the station's tap. Padding in front
+# of the gate then makes up the rest.
+set times [balance_arrivals]
+dict for {key iterm} $gate_iterms {
+    if {![dict exists $times $key]} {
+        continue
+    }
+    set branch [expr {[dict get $times $key] - [clock_arrival [dict get $gate_pins $key] slow]}]
+    lassign [$iterm getAvgXY] found x y
+    lassign [pick_source [clock_sources [station_of [$iterm getInst]] $x $y] [expr {$target - $branch}]] source
+    $iterm disconnect
+    $iterm connect $source
+}
+estimate_parasitics -placement
+settle gate*
+
+# Clock buffers of the SRAMs and tiles
+# Each SRAM and tile clock pin gets a buffer of its own beside it, since its load is
+# many registers' worth. The buffer joins the clock net near it whose arrival comes
+# closest below the pin's goal, less the buffer's delay. Where the first guess
+# of that delay was short, the buffer moves to an earlier net once it is measured.
+# Padding in front of the buffer then makes up the rest.
 set macro_pins [dict create]
 proc join_clock {iterm key} {
     global balanced_pins padded_pins macro_pins tiles dbu spine_buffer macro_buffer_delay
@@ -437,8 +534,13 @@ proc join_clock {iterm key} {
 }
 
 set count 0
+set read_clock_keys {}
 foreach iterm $sram_clocks {
-    join_clock $iterm sram[incr count]
+    incr count
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        lappend read_clock_keys sram$count
+    }
+    join_clock $iterm sram$count
 }
 foreach iterm $tile_clocks {
     join_clock $iterm tile[lsearch $tiles [$iterm getInst]]
@@ -467,6 +569,7 @@ settle tile*
 detailed_placement
 estimate_parasitics -placement
 settle station*
+settle gate*
 settle sram*
 settle tile*
 detailed_placement
@@ -481,6 +584,7 @@ if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
+puts "Cells moved off the tiles: [move_off_tiles]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

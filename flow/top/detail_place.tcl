@@ -32,41 +32,47 @@ foreach inst [$block getInsts] {
 }
 set clearance [expr {round(($macro_halo + 0.108) * $dbu)}]
 set row_step [expr {round(0.27 * $dbu)}]
-set moved 0
-set narrowed 0
-foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set middle [expr {$x + $width / 2}]
-    foreach tile $tile_boxes {
-        lassign $tile low bottom high top
-        if {$middle < $low || $middle >= $high || $y + [$master getHeight] <= $bottom || $y >= $top} {
+
+proc move_off_tiles {} {
+    global tile_boxes clearance row_step
+    set moved 0
+    set narrowed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed]} {
             continue
         }
-        set moves [list \
-            [list [expr {$middle - $low}] channel [expr {$low - $clearance - $width}] $y] \
-            [list [expr {$high - $middle}] channel [expr {$high + $clearance}] $y] \
-            [list [expr {$y - $bottom + [$master getHeight]}] band $x [expr {($bottom - $clearance) / $row_step * $row_step - [$master getHeight]}]] \
-            [list [expr {$top - $y}] band $x [expr {($top + $clearance + $row_step - 1) / $row_step * $row_step}]]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance place x y
-        if {$place eq "channel" && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavor]
-            && $drive > 4} {
-            $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
-            incr narrowed
-            if {$x < $low} {
-                set x [expr {$low - $clearance - [[$inst getMaster] getWidth]}]
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set middle [expr {$x + $width / 2}]
+        foreach tile $tile_boxes {
+            lassign $tile low bottom high top
+            if {$middle < $low || $middle >= $high || $y + [$master getHeight] <= $bottom || $y >= $top} {
+                continue
             }
+            set moves [list \
+                [list [expr {$middle - $low}] channel [expr {$low - $clearance - $width}] $y] \
+                [list [expr {$high - $middle}] channel [expr {$high + $clearance}] $y] \
+                [list [expr {$y - $bottom + [$master getHeight]}] band $x [expr {($bottom - $clearance) / $row_step * $row_step - [$master getHeight]}]] \
+                [list [expr {$top - $y}] band $x [expr {($top + $clearance + $row_step - 1) / $row_step * $row_step}]]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance place x y
+            if {$place eq "channel" && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavor]
+                && $drive > 4} {
+                $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor]
+                incr narrowed
+                if {$x < $low} {
+                    set x [expr {$low - $clearance - [[$inst getMaster] getWidth]}]
+                }
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
         }
-        $inst setLocation $x $y
-        incr moved
-        break
     }
+    puts "Cells moved off the tiles: $moved, of which repeaters narrowed to BUFx4f: $narrowed"
 }
-puts "Cells moved off the tiles: $moved, of which repeaters narrowed to BUFx4f: $narrowed"
+
+move_off_tiles
 
 # Fences
 # The fences have kept each end's cells in place through global placement, and the
@@ -91,6 +97,21 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Repair on the legal placement
+# Moving the repeaters off the tiles and legalizing lengthen the long nets, so slew
+# and setup are repaired once more. The cells that the repair adds land anywhere,
+# so they are moved off the tiles in turn and legalized with the rest.
+if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -max_wire_length $max_wire_length
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup
+    move_off_tiles
+    global_connect
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -18,30 +18,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Capacity
-# As in the global route: the platform's adjustment, and less of it on M6 and M7
-# over the tiles, which only carry the buses across.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tile_master} {
-        set box [$inst getBBox]
-        set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-        foreach layer {M6 M7} {
-            set_global_routing_region_adjustment $area -layer $layer -adjustment $over_tile_adjustment
-        }
-    }
-}
+# As in the global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # Repair on routed parasitics
-# Each repair moves or adds cells, so the nets that legalization touches are routed
-# again before detailed routing.
+# Electrical repair stays with placement, whose channels are sized for its repeaters.
+# Each repair here moves or adds cells, so the nets that legalization touches are
+# routed again before detailed routing.
 estimate_parasitics -global_routing
 set before_repair [slack_summary]
 global_route -start_incremental
-repair_design
 if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
+puts "Cells moved off the tiles: [move_off_tiles]"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
@@ -50,9 +41,9 @@ estimate_parasitics -global_routing
 set after_repair [slack_summary]
 
 # Route
-# Signals stay on M2 to M7, under the supply mesh on M8 and M9.
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -drc_report_iter_step 5 -verbose 1
+# Signals stay on M2 to M7, under the supply mesh on M8 and M9, as the routing
+# layers set above say.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
 # Every signal net with more than one pin has wires

@@ -126,9 +126,10 @@ foreach sram $srams {
 
 # The logic that only stage registers feed joins no fence: such a cell, or one fed
 # only by such free cells, is left to the placer, which puts it on the way from the
-# stage to its loads. The core reset's selection and inverter, which the last stage
-# of its synchronizer drives, stand beside that register instead, so the reset's
-# buffer tree starts at the middle of the strip.
+# stage to its loads. The inverters that give a stage register its true output, and
+# the core reset's selection with its inverters, stand beside their register
+# instead, so each bus (and both polarities of the reset) leaves the stage from one
+# point.
 proc driver_insts {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -161,24 +162,48 @@ proc load_insts {inst} {
     return $found
 }
 
-set followers {}
-foreach inst [$block getInsts] {
-    foreach pattern $stage_followers {
-        if {[string match $pattern [$inst getName]] && [is_flop $inst]} {
-            foreach load [load_insts $inst] {
-                if {[is_flop $load] || [[$load getMaster] isBlock]} {
-                    continue
+# The inverters that a register drives, directly or through synthesis buffers
+proc output_inverters {inst} {
+    set found {}
+    set buffers [list $inst]
+    while {[llength $buffers]} {
+        set next_buffers {}
+        foreach buffer $buffers {
+            foreach next [load_insts $buffer] {
+                switch -glob [[$next getMaster] getName] {
+                    INV* {lappend found $next}
+                    BUF* {lappend next_buffers $next}
                 }
-                lappend followers [list $load $inst]
-                foreach next [load_insts $load] {
-                    if {[regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
-                        lappend followers [list $next $inst]
-                    }
+            }
+        }
+        set buffers $next_buffers
+    }
+    return $found
+}
+
+set followers {}
+dict for {inst found} $unit {
+    if {$found ne "stage"} {
+        continue
+    }
+    set leading [list $inst]
+    foreach pattern $stage_followers {
+        if {[string match $pattern [$inst getName]]} {
+            foreach load [load_insts $inst] {
+                if {![is_flop $load] && ![[$load getMaster] isBlock] && ![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend followers [list $load $inst]
+                    lappend leading $load
                 }
             }
         }
     }
+    foreach leader $leading {
+        foreach inverter [output_inverters $leader] {
+            lappend followers [list $inverter $inst]
+        }
+    }
 }
+set followers [lsort -unique -index 0 $followers]
 foreach follower $followers {
     dict set unit [lindex $follower 0] follower
 }
@@ -214,7 +239,34 @@ for {set sweep 0} {$sweep < 20} {incr sweep} {
 }
 
 # One sweep: each cell takes the unit that most of its neighbours on the given side
-# belong to, first those it feeds and then those that feed it.
+# belong to, first those it feeds and then those that feed it. A synthesis buffer
+# is looked through to the cells on its far side, since those of the reset and
+# enable trees reach every unit and global placement removes them.
+proc far_neighbours {iterm side depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+        return {}
+    }
+    set found {}
+    foreach other [$net getITerms] {
+        if {$other eq $iterm || ($side eq "loads" && ![$other isInputSignal])
+            || ($side eq "drivers" && ![$other isOutputSignal])} {
+            continue
+        }
+        set neighbour [$other getInst]
+        if {$depth < 8 && [string match BUF* [[$neighbour getMaster] getName]]} {
+            foreach far [$neighbour getITerms] {
+                if {($side eq "loads" && [$far isOutputSignal]) || ($side eq "drivers" && [$far isInputSignal])} {
+                    lappend found {*}[far_neighbours $far $side [expr {$depth + 1}]]
+                }
+            }
+        } else {
+            lappend found $neighbour
+        }
+    }
+    return $found
+}
+
 proc sweep_units {cells side} {
     global end_units
     upvar unit unit
@@ -223,18 +275,10 @@ proc sweep_units {cells side} {
     foreach inst $cells {
         set votes [dict create]
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} {
+            if {($side eq "loads" && ![$iterm isOutputSignal]) || ($side eq "drivers" && ![$iterm isInputSignal])} {
                 continue
             }
-            if {$side eq "loads" && ![$iterm isOutputSignal]} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$side eq "loads" && ![$other isInputSignal]} {
-                    continue
-                }
+            foreach neighbour [far_neighbours $iterm $side 0] {
                 if {$neighbour ne $inst && [dict exists $unit $neighbour] && [dict get $unit $neighbour] in $end_units} {
                     dict incr votes [dict get $unit $neighbour]
                 }
@@ -334,29 +378,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 # Ends
 # The ends share the length in proportion to what they hold, so both run at about
-# the same local utilization. The SRAM block takes the west end's first part, and
-# the schedulers' fence stands right after it, in the pin-access channel of its last
-# column and along it.
-# The strip between the west edge and the first column takes the input registers,
-# and it is widened until the block (buffer and queues) runs at the density of the
-# rest of the west end.
+# the same local utilization. The SRAM columns stand at the west end, behind a strip
+# for the input registers.
 set west_area [expr {$end_area - [dict get $unit_area east]}]
 set east_area [dict get $unit_area east]
 set west_width [snap [expr {$ends_width * $west_area / $end_area}] 0.432]
 set m5_pitch [expr {($tile_width + $channel_width) / $m5_straps_per_tile_period}]
 set column_pitch [expr {3 * $m5_pitch}]
-set scheduler_width [expr {ceil([dict get $unit_area scheduler] / $scheduler_utilization / $core_height / 0.432) * 0.432}]
-set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
-set block_cells [expr {[dict get $unit_area block] - $sram_area}]
-set density [expr {($block_cells + [dict get $unit_area west]) \
-    / (($west_width - $scheduler_width) * $core_height - $sram_keepout)}]
-set block_width [expr {($block_cells / $density + $sram_keepout) / $core_height}]
-set edge_strip [snap [expr {max($edge_register_strip, $block_width - $sram_columns * $column_pitch)}] 0.432]
-set sram_block [expr {$edge_strip + $sram_columns * $column_pitch}]
-if {$west_width < $sram_block + $scheduler_width} {
-    puts [format "The SRAM block and the schedulers need %.2f um of the west end, more than its share" \
-        [expr {$sram_block + $scheduler_width}]]
-    set west_width [expr {ceil(($sram_block + $scheduler_width) / 0.432) * 0.432}]
+set sram_block [expr {$edge_register_strip + $sram_columns * $column_pitch}]
+if {$west_width < $sram_block} {
+    puts [format "The SRAM block needs %.2f um of the west end, more than its share" $sram_block]
+    set west_width [expr {ceil($sram_block / 0.432) * 0.432}]
 }
 set east_width [expr {$ends_width - $west_width}]
 if {$east_width < $east_area / 0.9 / $core_height} {
@@ -406,7 +438,7 @@ foreach sram $srams {
     set slot [expr {2 * $macro + $bank}]
     set row [expr {$slot / $sram_columns}]
     set column [expr {$slot % $sram_columns}]
-    set pin_channel [expr {$edge_strip + $column * $column_pitch + $sram_width + $sram_pin_channel / 2}]
+    set pin_channel [expr {$edge_register_strip + $column * $column_pitch + $sram_width + $sram_pin_channel / 2}]
     set pin_channel [expr {$strap_middle + round(($pin_channel - $strap_middle) / $m5_pitch) * $m5_pitch}]
     set x [snap [expr {$pin_channel - $sram_pin_channel / 2 - $sram_width}] 0.054]
     set y [expr {$row_height + $row * $sram_band + ($sram_band - $sram_height) / 2}]
@@ -430,18 +462,29 @@ tapcell -distance 25 \
 # Every cell that belongs to a unit of the ends, by name or by its neighbours, is
 # held inside its fence, so the buffer and queues stay in the SRAM block, the
 # schedulers beside the SRAMs' pin faces that they address and the LMS engine beside
-# the APB side. The fences do not overlap. Other cells may stand anywhere, and
-# buffers added later join no fence.
+# the APB side. The schedulers' fence holds the last SRAM column with its pin-access
+# channel, so the schedulers stand between its macros and face the pins of the
+# column before it, with room to keep each tap's logic together. The fences do not
+# overlap. Other cells may stand anywhere, and buffers added later join no fence.
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set last_column 0
 set sram_end 0
 foreach sram $srams {
-    set sram_end [expr {max($sram_end, [[$sram getBBox] xMax] + round($macro_halo * $dbu))}]
+    set last_column [expr {max($last_column, [[$sram getBBox] xMin] - round($macro_halo * $dbu))}]
+    set sram_end [expr {max($sram_end, [[$sram getBBox] xMax] + round(($macro_halo + $sram_pin_channel) * $dbu))}]
 }
-set scheduler_end [expr {$sram_end + round($scheduler_width * $dbu)}]
+set last_keepout 0.0
+foreach sram $srams {
+    if {[[$sram getBBox] xMin] >= $last_column} {
+        set last_keepout [expr {$last_keepout + ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+    }
+}
+set scheduler_width [expr {([dict get $unit_area scheduler] / $scheduler_utilization + $last_keepout) / $core_height}]
+set scheduler_end [expr {max($sram_end, $last_column + round($scheduler_width * $dbu))}]
 set fences [dict create \
-    block [list 0 [$core yMin] $sram_end [$core yMax]] \
-    scheduler [list $sram_end [$core yMin] $scheduler_end [$core yMax]] \
+    block [list 0 [$core yMin] $last_column [$core yMax]] \
+    scheduler [list $last_column [$core yMin] $scheduler_end [$core yMax]] \
     west [list $scheduler_end [$core yMin] [expr {round($west_width * $dbu)}] [$core yMax]] \
     east [list [expr {round(($width - $east_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]]
 dict for {name box} $fences {
@@ -956,9 +999,9 @@ foreach follower $followers {
     $inst setLocation $spot $row_y
     $inst setPlacementStatus FIRM
     dict lappend taken $row_y [list $spot [expr {$spot + $width}]]
-    puts "Placed [$inst getName] ([[$inst getMaster] getName]) beside [$leader getName]"
 }
 
+puts "Cells placed beside their stage registers: [llength $followers]"
 dict for {group xs} $stage_groups {
     puts [format "Stage %-45s %4d registers at %.1f to %.1f um" $group [llength $xs] \
         [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]

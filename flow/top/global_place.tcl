@@ -216,25 +216,19 @@ foreach port {scan_en test_mode} {
 }
 
 # Electrical and timing repair
-# repair_design passes over nets held constant by case analysis, so scan_en is freed
-# while it runs to get its buffer tree for slew and capacitance.
+# repair_design passes over nets held constant by case analysis, so scan_en and
+# test_mode are freed while it runs to get their buffer trees for slew and
+# capacitance.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # The landing checks stop short of setup repair, which takes most of this stage's time
 # and changes none of what they judge (constraints, supplies, placement legality).
-# The read-back of the live values runs from the core's snapshot registers through
-# the read multiplexer to apb_prdata under the one-period crossing bound, which the
-# port's 4 ns output budget alone exceeds. No sizing mends that, and setup repair,
-# which works from the worst endpoint, stalls on it, so it sits out the repair and
-# is reported as it stands.
 if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
-    set_false_path -from [get_clocks clk] -to [get_ports {apb_prdata[*]}]
     repair_timing -setup
-    unset_path_exceptions -from [get_clocks clk] -to [get_ports {apb_prdata[*]}]
 }
 
 # Supplies of the new cells

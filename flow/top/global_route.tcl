@@ -4,6 +4,7 @@
 source flow/top/settings.tcl
 source flow/common/asap7.tcl
 source flow/top/views.tcl
+source flow/top/backend.tcl
 
 read_db $build_dir/cts.odb
 read_top_liberty
@@ -30,19 +31,13 @@ foreach inst [$block getInsts] {
 set tiles [lsort -integer -index 1 $tiles]
 
 # Capacity
-# The platform's adjustment holds everywhere but on M6 and M7 over the tiles. No pin
-# and no cell of the top lies there, so those tracks only carry the buses across.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-foreach tile $tiles {
-    set box [lindex $tile 2]
-    set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    foreach layer {M6 M7} {
-        set_global_routing_region_adjustment $area -layer $layer -adjustment $over_tile_adjustment
-    }
-}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# The route is judged here rather than forced: overflow that ten rounds of rip-up do
+# not clear is reported with its map instead of being worked on for hours.
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $report_dir/congestion.rpt -verbose
 write_guides $build_dir/global_route.guide
 write_db $build_dir/global_route.odb
 
@@ -118,14 +113,14 @@ foreach layer {M2 M4 M6} {
 set lines [list [format "%-10s %8s %8s %8s %8s %8s %7s" tile "M6 nets" tracks "under M8" free usable "use"]]
 foreach tile $tiles count $crossings {
     set box [lindex $tile 2]
-    set tracks [expr {int([microns [$box dy]] / $m6_pitch)}]
+    set tracks [expr {int([microns [$box getDY]] / $m6_pitch)}]
     set blocked 0
     foreach row [supply_rows M8 $box] {
         lassign $row low high
         incr blocked [expr {int(ceil(([microns $high] - [microns $low]) / $m6_pitch)) + 1}]
     }
     set free [expr {$tracks - $blocked}]
-    set usable [expr {int($free * (1 - $over_tile_adjustment))}]
+    set usable [expr {int($free * (1 - $routing_adjustment))}]
     lappend lines [format "%-10s %8d %8d %8d %8d %8d %6.1f%%" [lindex $tile 0] $count $tracks $blocked $free \
         $usable [expr {100.0 * $count / $usable}]]
 }

@@ -42,8 +42,15 @@ set west_units {taps* main_word*}
 set east_units {u_control* out_data* out_valid* regressor_* main_valid*}
 set channel_units $transport_pattern
 
-# The schedulers' fence is a strip along the pin faces of the SRAM columns.
+# The schedulers' fence holds the last SRAM column and is widened, if need be, to
+# hold their cells at this utilization.
 set scheduler_utilization 0.6
+
+# Repair
+# A long wire with a single load stays under the slew limit unbuffered, as do the
+# main-path bits that run 600 um to the far tiles, so electrical repair splits every
+# wire at this length (um).
+set max_wire_length 150
 
 # Layers
 set pin_layer M4
