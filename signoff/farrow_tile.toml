@@ -55,3 +55,13 @@ load_ff = 10
 what = "unread_input"
 names = ["test_mode"]
 reason = "the top applies the test-mode reset bypass; the tile's port only completes the scan interface"
+
+# The tile's own bench holds windows valid through core resets, which the top's bench
+# cannot do. It counts for the coverage and mutants checks, and the bench check does not
+# run it. It does not count at a release, where the top's bench alone stands for the tile.
+[[extra_bench]]
+top = "farrow_tile_tb"
+files = ["tb/farrow_tile_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
