@@ -99,7 +99,7 @@ module config_core (
     // tap's load count in the scheduler even when no value is written.
     reg [NUM_TAPS-1:0] command_valid;
     wire               command_clk;
-    wire               load_clk;
+    wire               load_update;
 
     clock_gate command_gate (
         .clk(clk),
@@ -108,12 +108,10 @@ module config_core (
         .gated_clk(command_clk)
     );
 
-    clock_gate load_gate (
-        .clk(clk),
-        .enable((|command_valid) | core_reset),
-        .test_enable(scan_en),
-        .gated_clk(load_clk)
-    );
+    // The load registers stand along the strip beside the schedulers they feed, so
+    // they take a plain enable: one clock gate for all of them would have to open
+    // ahead of a branch that spans the strip.
+    assign load_update = (|command_valid) | core_reset;
 
     genvar tap;
     generate
@@ -185,15 +183,17 @@ module config_core (
             assign word = word_product[16:9];
             assign word_remainder = coarse_delay[1:0] + word[1:0];
 
-            always @(posedge load_clk) begin
-                load_enable_written[tap] <= command_enable_written;
-                load_delay_written[tap] <= command_delay_written;
-                load_gain_written[tap] <= command_gain_written;
-                load_enable[tap] <= command_enable;
-                load_gain[8 * tap +: 8] <= command_gain;
-                load_delay_word[8 * tap +: 8] <= word;
-                load_delay_offset[6 * tap +: 6] <= {word_remainder, command_delay[4 +: 4]};
-                load_delay_frac[4 * tap +: 4] <= command_delay[0 +: 4];
+            always @(posedge clk) begin
+                if (load_update) begin
+                    load_enable_written[tap] <= command_enable_written;
+                    load_delay_written[tap] <= command_delay_written;
+                    load_gain_written[tap] <= command_gain_written;
+                    load_enable[tap] <= command_enable;
+                    load_gain[8 * tap +: 8] <= command_gain;
+                    load_delay_word[8 * tap +: 8] <= word;
+                    load_delay_offset[6 * tap +: 6] <= {word_remainder, command_delay[4 +: 4]};
+                    load_delay_frac[4 * tap +: 4] <= command_delay[0 +: 4];
+                end
             end
 
             always @(posedge clk) begin

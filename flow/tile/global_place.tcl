@@ -23,8 +23,11 @@ remove_buffers
 # A target density a little above the utilization spreads the cells evenly, which
 # leaves routing room around the many pins on both edges. The placer's own timing
 # repairs are not kept: made while the cells still overlap, they added about 15% of
-# area in buffers. The repairs below work on the final placement instead.
-global_placement -timing_driven -density [expr {$utilization + 0.07}] -keep_resize_below_overflow 0
+# area in buffers. The repairs below work on the final placement instead. The
+# landing checks, which skip setup repair, also place without timing, since they
+# judge only constraints, supplies and legality.
+set timing_driven [expr {[info exists ::env(SKIP_SETUP_REPAIR)] ? {} : {-timing_driven}}]
+global_placement {*}$timing_driven -density [expr {$utilization + 0.07}] -keep_resize_below_overflow 0
 
 # Scan chains
 # The flops are split by height into equal chains, chain 0 at the south, so each

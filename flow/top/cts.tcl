@@ -363,6 +363,7 @@ proc padded_pin {key} {
     return [dict get $padded_pins $key]
 }
 
+set read_clock_keys {}
 proc goal_of {key} {
     global target tile_inside read_clock_keys sram_read_clock_delay
     if {[string match tile* $key]} {
@@ -534,7 +535,6 @@ proc join_clock {iterm key} {
 }
 
 set count 0
-set read_clock_keys {}
 foreach iterm $sram_clocks {
     incr count
     if {[[$iterm getMTerm] getName] eq "rclk"} {
