@@ -6,8 +6,10 @@ flow scripts as they stood at commits 8e91dfe, fcc84cc and 52dc76e, tile-4
 the RTL and tile flow of commit 77e7b67, and tile-5 took tile-4's placement
 through the stages of commit 54e42ce and the ECO of commit ecb67ff. Run top-4
 used the RTL and top flow of commit 54e42ce to placement and commit cc69345
-from the clock tree on. Run top-1 used the RTL and flow of commit
-fcc84cc. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+from the clock tree on. Run top-6 used the RTL and top flow of
+commit 4e8bbec to placement and commit c1ad2c4 from the clock tree on, and
+top-7 the RTL of commit c1ad2c4 with the flow of 4e8bbec. Run top-1 used the
+RTL and flow of commit fcc84cc. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
 at the fast corner. Figures that rest on the SRAM's typical-only Liberty are
 estimates.
@@ -95,6 +97,26 @@ estimates.
      - not run
      - 56,150 (placed)
      - 8,674 (placed cells)
+   * - top-6
+     - floating_ffe
+     - global route (clock tree without setup repair)
+     - -788.5 (clock tree), -374.6 (placed)
+     - -116,846 (clock tree), -37,531 (placed)
+     - +1.6
+     - not cleared at landing
+     - not run
+     - 67,082 (clock tree), 58,619 (placed)
+     - 9,846 (cells after the tree)
+   * - top-7
+     - floating_ffe
+     - detailed placement
+     - -339.3
+     - -84,403
+     - +4.3
+     - not run
+     - not run
+     - 58,937 (placed)
+     - 9,115 (placed cells)
 
 Records
 -------
@@ -105,5 +127,7 @@ Records
 - ``top_placement.rst``: the top's first placement on its floorplan (top-1).
 - ``tile_backend.rst``: the tile's clock tree, routing and ECO (tile-5).
 - ``top_first_pass.rst``: the top through its clock tree (top-4).
+- ``top_second_pass.rst``: the top's crossing, LMS and wire fixes, its clock
+  tree and global route (top-6, top-7).
 - ``die_outline.rst``: the outline that the specification's utilization gives.
 - ``signoff.csv``: the main figures of the last full sign-off run of each level.

@@ -22,15 +22,18 @@ west edge and results on the east edge.
 **Not signed off.** The tile is routed and closed in OpenROAD, and its full
 `signoff run` ends in SIGNOFF OPEN: 26 checks pass (slack, DRC, LVS, IR,
 routing, equivalence and gate-level simulation among them) and the only open
-item is the bench's catch of control mutants. The top has been placed and
-given its clock tree (run top-4), but it misses setup by 0.9 ns and has not
-been routed, so it has no GDS and no full sign-off run yet. RTL freeze is not
-declared: the top's next run needs changes to its constraints and flow, and
-may need RTL changes for the paths across the strip. `runs/README.rst` gives
-the commit of every run. The tile's figures come from run tile-5 (RTL of
-commit 77e7b67, back-end stages of commit 2d6aa61) and its sign-off run
-(`runs/tile_signoff.rst`); the top's from run top-4 (commits 54e42ce and
-cc69345).
+item is the catch of control mutants by the top's bench, which binds at a
+release (the tile's own bench brings it to 15 of 20). The top has been placed
+again (runs top-6 and top-7) after fixes to the configuration crossing, the LMS
+error input, the floorplan's unit sweep and the repair of long wires, which
+took placed setup from -958.7 to -339.3 ps. What remains is one path family,
+the schedulers' SRAM read address, which needs an RTL change. The top has a
+balanced clock tree and has been through global route (top-6), but it is not
+routed, so it has no GDS and no full sign-off run yet. RTL freeze is not
+declared. `runs/README.rst` gives the commit of every run. The tile's figures
+come from run tile-5 (RTL of commit 77e7b67, back-end stages of commit
+2d6aa61) and its sign-off run (`runs/tile_signoff.rst`); the top's from runs
+top-6 and top-7 (commits 4e8bbec and c1ad2c4, `runs/top_second_pass.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,24 +42,25 @@ cc69345).
 | Floating and main latency | 19 and 5 cycles | 19 and 5 | every bench run | met |
 | Coverage | sign-off bars | top 100% lines, 99.6% branches; tile 100% | `signoff --only coverage` | met |
 | Mutants, top | 85% of all, 70% in control | 25 of 30, 20 of 20 | runs/mutants.rst | open |
-| Mutants, tile | 85% of all, 70% in control | 12 of 20 in control | tile sign-off run | open |
+| Mutants, tile | 85% of all, 70% in control | 29 of 30 all; control 15 of 20 with the tile's own bench, 12 of 20 by the top's bench alone | xb_tile_1 | open at a release |
 | Tile setup at SS, 5% OCV | 0 ps slack | +4.3 ps (sign-off) | tile-5 | met |
 | Tile hold, both modes, every corner | 0 ps | +6.7 ps (sign-off, function); shift passes | tile-5 | met |
-| Top setup at SS | 0 ps | -900.7 ps after the clock tree | top-4 | open |
-| Top hold at FF | 0 ps | +2.6 ps after the clock tree | top-4 | not judged |
+| Top setup at SS | 0 ps | -339.3 ps placed (SRAM read address); -788.5 ps after the tree before repair (load-gate enable, since removed in the RTL) | top-7, top-6 | open |
+| Top hold at FF | 0 ps | +1.6 ps after the clock tree | top-6 | not judged |
 | Tile DRC, LVS, routing | clean | clean (sign-off `drc`, `lvs`, `routing`) | tile-5 | met |
 | Tile static IR drop | at most 1.0% | 0.93% VDD, 0.88% VSS at the top's via-stack points | tile-5 | met |
 | Top DRC, LVS, IR | clean, 1.5% | not routed | | open |
 | Tile utilization | 58% | 58.3% (routed, fill aside) | tile-5 | met |
-| Top utilization | 52% | 48.9% (placed, with taps and buffers) | top-4 | open |
-| Outline | 5:1, pins on the short edges | 794.0 x 158.8 um, pins west and east | top-4 | met |
-| Channels between tiles | at most 10 um | 3.02 um | top-4 | met |
-| Cells | about 240,000 | about 510,000 (8 x 57,353 + 50,261) | tile-5, top-4 synthesis | open |
-| Top's own cells | at most 1.5 x 32,000 | 50,261 with buffers; the `size` check passes | top-4 | met |
-| SLVT share | at most 32% | tile 34.8%, top 7.9% (placed) | tile-5, top-4 | open |
-| RVT share | at least 30% | tile 59.2%, top 90.3% (placed) | tile-5, top-4 | met |
-| TT leakage | reported | tile 182.6 uW; top 1,601 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets` | reported |
-| M6 usage over the tiles | fits | top global route not finished | | open |
+| Top utilization | 52% +- 3 | 50.4% (placed, with taps and buffers) | top-6 | met at placement |
+| Outline | 5:1, pins on the short edges | 794.0 x 158.8 um, pins west and east | top-6 | met |
+| Channels between tiles | at most 10 um | 3.02 um | top-6 | met |
+| Cells | about 240,000 | about 509,000 (8 x 57,353 + 50,291) | tile-5, top-6 synthesis | open |
+| Top's own cells | at most 1.5 x 32,000 | 50,291 with buffers | top-6 synthesis | met (the `size` check passed on top-4's 50,261) |
+| SLVT share | at most 32% | tile 34.8%, top 10.0% (placed) | tile-5, top-6 | open |
+| RVT share | at least 30% | tile 59.2%, top 87.9% (placed) | tile-5, top-6 | met |
+| TT leakage | reported | tile 182.6 uW; top 1,624 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-5, top-6 | reported |
+| Port registers' clock arrival | within 5% of the period of the mean | west 20.1 ps, east 22.7 ps from the mean at SS | top-6 | met (own report) |
+| M6 usage over the tiles | fits | global route of top-6 still clearing overflow at landing, in the west end (it dropped the clock nets' non-default rules there); M6 capacity over the tiles is 27.6% derated, no longer 44.8% | top-6 | open |
 
 The tile's power at TT on the bench's workload is 30.5 mW. Open items that
 the sign-off command counts, and the misses of our own checks, are listed in
@@ -78,8 +82,9 @@ The scan shift check passed on the routed tile (3 chains of 1,136, 1,136
 and 1,134 flops) and on the placed top of an earlier floorplan
 (24 chains on `clk` of 1,337 to 1,362 flops and one of 221 on `pclk`). Flat
 timing has run only as a dry run on placed databases, since the top is not
-routed. `make targets` on the routed tile and the placed top of run top-4
-fails on the tile's SLVT share and the top's utilization, as listed above.
+routed. `make targets` on the routed tile fails on its SLVT share, as listed above;
+on the placed top of run top-6 every target it can judge there passes (the
+latency targets need a bench report).
 
 ## Documents
 
@@ -116,14 +121,17 @@ an existing placement forward without rebuilding it.
 
 `make ci` runs the lock, design, bench, coverage and mutant checks of the top
 and the lock, design and bench checks of the tile, the schedule test, the
-four-state reset run, the tile's flow through placement (without setup repair)
-with its floorplan check and placed views, and `signoff run --early` on the
-placed tile and on the top's netlist. In a fresh clone of commit a0afe04 it
-took 39 minutes on a shared machine, most of it in the tile's timing-driven
-global placement, which is over the aim of 20 minutes. Its top step failed
-there on an exception that matched nothing before scan stitching; with the
-fix of commit 697bd94 that step passes on its own, and the whole command has
-not been run again since.
+four-state reset run, the tile's flow through placement (without timing-driven
+placement or setup repair) with its floorplan check and placed views, and
+`signoff run --early` on the placed tile and on the top's netlist. In a fresh
+clone of commit c1ad2c4 with an empty `HOME` all six steps passed in 22
+minutes, on a machine shared with two other runs, against the aim of 20.
+
+The stages rerun on changed content, and the top's default tile views are
+targets of the tile's flow, so a top run on a machine whose tile was built
+with other scripts can start the tile's stages again. Name copies of the
+tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
+`TILE_LIB_FAST=`), as runs top-6 and top-7 did.
 
 There is no `make signoff` target yet: the top has not been routed, so the
 rebuild of every level from a clean checkout to GDS has not been written or
