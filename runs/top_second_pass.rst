@@ -57,6 +57,13 @@ Top utilization            48.9%           50.4%           not measured
 SLVT share                 7.9%            10.0%           10.8%
 =========================  ==============  ==============  ==============
 
+.. image:: floating_ffe_placed.png
+
+The placed top of run top-6 (``flow/common/layout_image.py``, SLVT cells in
+red): the SRAM columns and the schedulers at the west end, the eight tile
+outlines with their channels and the bands above and below, and the LMS
+engine and APB side at the east end. The SLVT cells gather in the schedulers.
+
 Utilization is that of ``make targets`` (cells and SRAMs over the core less
 the tile outlines, taps and repair buffers included), which now passes.
 
