@@ -103,7 +103,7 @@ estimates.
      - -788.5 (clock tree), -374.6 (placed)
      - -116,846 (clock tree), -37,531 (placed)
      - +1.6
-     - not cleared at landing
+     - not cleared (stopped after five rounds)
      - not run
      - 67,082 (clock tree), 58,619 (placed)
      - 9,846 (cells after the tree)

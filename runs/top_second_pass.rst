@@ -119,12 +119,15 @@ now takes the platform's 0.25 on every layer.
    M6         Horizontal    1897691       1373289          27.63%
    M7         Vertical      3432723       2314735          32.57%
 
-The global route of top-6 was still running its overflow rounds at landing,
-after about 80 minutes on eight threads. It gave up the non-default rules of
-clock nets in the west end (the word-queue slot clocks and the west station's
-tap), which puts the overflow in the west end around the SRAM block rather than
-over the tiles. The M6 count over the tiles and the congestion picture are
-written only when the stage ends, so they are not recorded.
+The global route of top-6 was stopped after about 110 minutes on eight
+threads, in its fifth round of ten overflow iterations, since it was not
+converging. Between rounds it gave up the non-default rules of clock nets in
+the west end and the east end (the word-queue slot clocks, the west station's
+tap and the LMS row clocks), which puts the overflow at the two ends, where
+the cells stand at 66% and 70%, rather than over the tiles. The M6 count over
+the tiles and the congestion picture are written only when the stage ends, so
+they are not recorded. The next run should look at the ends' utilization and
+the clock nets' rules before routing again.
 
 What was not run
 ----------------

@@ -60,7 +60,7 @@ top-6 and top-7 (commits 4e8bbec and c1ad2c4, `runs/top_second_pass.rst`).
 | RVT share | at least 30% | tile 59.2%, top 87.9% (placed) | tile-5, top-6 | met |
 | TT leakage | reported | tile 182.6 uW; top 1,624 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-5, top-6 | reported |
 | Port registers' clock arrival | within 5% of the period of the mean | west 20.1 ps, east 22.7 ps from the mean at SS | top-6 | met (own report) |
-| M6 usage over the tiles | fits | global route of top-6 still clearing overflow at landing, in the west end (it dropped the clock nets' non-default rules there); M6 capacity over the tiles is 27.6% derated, no longer 44.8% | top-6 | open |
+| M6 usage over the tiles | fits | global route of top-6 stopped after five rounds of overflow iterations without converging, with the overflow at the two ends (it dropped clock nets' non-default rules there); M6 capacity over the tiles is 27.6% derated, no longer 44.8% | top-6 | open |
 
 The tile's power at TT on the bench's workload is 30.5 mW. Open items that
 the sign-off command counts, and the misses of our own checks, are listed in
