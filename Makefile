@@ -153,6 +153,9 @@ tile-check-selftest: $(TILE)/placed.odb
 		echo "floorplan check passed a moved pin"; exit 1; fi
 	grep 'FAIL  pin sides: {win_data\[0\] (not on the west edge)}' $(TILE)/logs/check_pin_moved.log
 
+# Vt recovery of the closed tile
+include flow/tile/vt.mk
+
 # ---------------------------------------------------------------------------
 # floating_ffe
 

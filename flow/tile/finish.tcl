@@ -4,7 +4,9 @@ source flow/tile/settings.tcl
 source flow/common/asap7.tcl
 source flow/tile/backend.tcl
 
-read_db $build_dir/eco.odb
+# The Vt recovery hands in its own database (FINISH_SOURCE=vt).
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "eco"}]
+read_db $build_dir/$source.odb
 read_asap7_liberty
 read_tile_constraints
 file mkdir $report_dir
