@@ -156,6 +156,9 @@ tile-check-selftest: $(TILE)/placed.odb
 # Vt recovery of the closed tile
 include flow/tile/vt.mk
 
+# Equivalence of the rebuilt fetch scheduler with its former form
+include tests/equivalence/equivalence.mk
+
 # ---------------------------------------------------------------------------
 # floating_ffe
 

@@ -58,14 +58,14 @@ module fetch_scheduler (
     end
 
     // Oldest readable age, min(fill + 1, 64 NUM_TAPS)
-    reg [7:0] read_limit;
+    // The taps also judge their words of the next cycle with it.
+    reg  [7:0] read_limit;
+    wire [7:0] read_limit_next;
+
+    assign read_limit_next = core_reset ? 8'd1 : (read_limit != BUFFER_WORDS[7:0]) ? read_limit + 8'd1 : read_limit;
 
     always @(posedge clk) begin
-        if (core_reset) begin
-            read_limit <= 8'd1;
-        end else if (read_limit != BUFFER_WORDS[7:0]) begin
-            read_limit <= read_limit + 8'd1;
-        end
+        read_limit <= read_limit_next;
     end
 
     // Taps
@@ -102,6 +102,7 @@ module fetch_scheduler (
                 .cycle_phase(cycle_phase),
                 .cycle_row(cycle_row),
                 .read_limit(read_limit),
+                .read_limit_next(read_limit_next),
                 .read_request(read_request[tap]),
                 .read_address(read_address[6 * tap +: 6]),
                 .queue_read(queue_read[tap]),

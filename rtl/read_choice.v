@@ -1,64 +1,22 @@
-// Read slot, SRAM row and queue state of one tap for one outcome of its delay update
+// Read slot and queue state of one tap for one outcome of its delay update
 
 `include "ffe_params.vh"
 
-module read_choice #(
-    parameter integer TAP_INDEX = 0
-) (
+module read_choice (
     input  wire [`FFE_NUM_TAPS+2:0] present,
-    input  wire [7:0]               age,
-    input  wire [5:0]               age_quot,
-    input  wire [1:0]               age_rem,
-    input  wire [7:0]               read_limit,
-    input  wire [1:0]               cycle_phase,
-    input  wire [5:0]               cycle_row,
+    input  wire [`FFE_NUM_TAPS+2:0] candidate,
+    input  wire [`FFE_NUM_TAPS+2:0] offered,
     input  wire                     from_top,
     input  wire                     wide,
     output wire                     request,
+    output wire [`FFE_NUM_TAPS+2:0] chosen,
     output reg  [2:0]               slot,
-    output wire [5:0]               address,
     output wire [`FFE_NUM_TAPS+2:0] present_next,
     output wire                     secure
 );
 
     localparam integer NUM_TAPS = `FFE_NUM_TAPS;
     localparam integer SLOTS = NUM_TAPS + 3;
-    localparam [31:0] TAPS = NUM_TAPS;
-    localparam [31:0] TAP = TAP_INDEX;
-    localparam [2:0]  TAP_COUNT = TAPS[2:0];
-
-    // Bank offered to this tap, as a slot class
-    // Slot k holds the word of age (age - k), and the banks rotate with the cycle,
-    // so the offered slots are those with k = TAP_INDEX + age (mod NUM_TAPS).
-    wire [2:0] class_sum;
-    wire [1:0] offered_class;
-
-    assign class_sum = TAP[2:0] + {1'b0, age_rem};
-    assign offered_class = (class_sum >= TAP_COUNT) ? class_sum[1:0] - TAPS[1:0] : class_sum[1:0];
-
-    // Candidate slots and their row steps
-    wire [SLOTS-1:0] offered;
-    wire [SLOTS-1:0] candidate;
-    wire [3:0]       row_step [0:SLOTS-1];
-
-    genvar k;
-    generate
-        for (k = 0; k < SLOTS; k = k + 1) begin : slots
-            localparam [31:0] SLOT_CLASS = k % NUM_TAPS;
-            localparam [31:0] PHASE_BIAS = k + NUM_TAPS;
-            localparam [31:0] AGE_LOW = k + 2;
-            localparam [31:0] AGE_SPAN = k;
-
-            wire       readable;
-            wire [3:0] phase_sum;
-
-            assign offered[k] = offered_class == SLOT_CLASS[1:0];
-            assign readable = ({1'b0, age} >= AGE_LOW[8:0]) & ({1'b0, age} <= {1'b0, read_limit} + AGE_SPAN[8:0]);
-            assign candidate[k] = ~present[k] & offered[k] & readable;
-            assign phase_sum = {2'b00, cycle_phase} + PHASE_BIAS[3:0] - {2'b00, age_rem};
-            assign row_step[k] = phase_sum / TAPS[3:0];
-        end
-    endgenerate
 
     // Lowest free slot, or the highest while the tap is muted
     reg [SLOTS-1:0] lowest;
@@ -82,28 +40,20 @@ module read_choice #(
         end
     end
 
-    wire [SLOTS-1:0] chosen;
-
     assign chosen = from_top ? highest : lowest;
     assign request = |candidate;
     assign present_next = present | chosen;
 
-    // Slot number and row of the chosen word
-    reg [3:0] chosen_step;
-    integer   chosen_index;
+    integer chosen_index;
 
     always @(*) begin
         slot = 3'd0;
-        chosen_step = 4'd0;
         for (chosen_index = 0; chosen_index < SLOTS; chosen_index = chosen_index + 1) begin
             if (chosen[chosen_index]) begin
                 slot = chosen_index[2:0];
-                chosen_step = row_step[chosen_index];
             end
         end
     end
-
-    assign address = cycle_row - age_quot - 6'd1 + {2'b00, chosen_step};
 
     // Secure queue
     // The queue is secure when every slot up to the first offered slot at or above
@@ -126,9 +76,26 @@ module read_choice #(
         end
     end
 
+    // The queue is secure when no masked slot is missing, or when the only missing
+    // one is the slot read now. That slot is then the lowest candidate, and also the
+    // highest one unless there is a candidate above the mask. This form does not
+    // wait for the choice itself.
     wire [SLOTS-1:0] secure_mask;
+    wire [SLOTS-1:0] missing;
+    wire [SLOTS-1:0] filled;
+    wire             only_candidate;
 
     assign secure_mask = wide ? secure_wide_mask : secure_narrow_mask;
-    assign secure = (present_next & secure_mask) == secure_mask;
+    assign missing = secure_mask & ~present;
+    assign only_candidate = ~from_top | ~|(candidate & ~secure_mask);
+
+    genvar k;
+    generate
+        for (k = 0; k < SLOTS; k = k + 1) begin : slots
+            assign filled[k] = candidate[k] & only_candidate & (missing == ({{SLOTS-1{1'b0}}, 1'b1} << k));
+        end
+    endgenerate
+
+    assign secure = (missing == {SLOTS{1'b0}}) | (|filled);
 
 endmodule

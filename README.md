@@ -26,8 +26,10 @@ item is the catch of control mutants by the top's bench, which binds at a
 release (the tile's own bench brings it to 15 of 20). The top has been placed
 again (runs top-6 and top-7) after fixes to the configuration crossing, the LMS
 error input, the floorplan's unit sweep and the repair of long wires, which
-took placed setup from -958.7 to -339.3 ps. What remains is one path family,
-the schedulers' SRAM read address, which needs an RTL change. The top has a
+took placed setup from -958.7 to -339.3 ps. What remained was one path family,
+the schedulers' SRAM read address. Its RTL has since been rebuilt so that the
+candidate rows are formed from registers in parallel with the choice, proven
+equivalent at every port, and the top has not been placed with it yet. The top has a
 balanced clock tree and has been through global route (top-6), but it is not
 routed, so it has no GDS and no full sign-off run yet. RTL freeze is not
 declared. `runs/README.rst` gives the commit of every run. The tile's figures
@@ -71,6 +73,7 @@ the sign-off command counts, and the misses of our own checks, are listed in
 | Check | Where | Seen to fail on |
 |---|---|---|
 | Exhaustive fetch-schedule test | `model/schedule_test.py` | `--reserve off`, `--reserve window`, `--read-lowest` |
+| Equivalence of the fetch scheduler with its form before the read-address rework (SAT induction, 1 to 3 taps) | `make scheduler-equivalence`, `make scheduler-equivalence-selftest` | a copy whose fall follows the wrong window's reserve rule |
 | Four-state reset run (Icarus) | `tests/reset_x/run.sh` | a copy with the main-path valid reset removed |
 | Floorplan check of the tile and the top (utilization, pin sides, layers, supply pins, macro orientation, scan chains) | `flow/check_floorplan.tcl`, `flow/top/check_floorplan.tcl`, `make tile-check-selftest top-check-selftest` | a tile with `win_data[0]` on the east edge; a top with one SRAM turned back |
 | Constraints that match nothing | `tests/ci.sh` (greps the stage logs for OpenSTA's not-found warnings) | an SDC naming a missing port |
