@@ -125,3 +125,23 @@ contribute. Their products are masked at F14, and their regressor signs go
 out with a cleared valid bit. The specification leaves those signs free, so
 neither bench checks them. At the tile's ports they do differ, which is why
 the proof, run on the tile alone, cannot replace these mutants.
+
+
+Top after the fetch scheduler rework
+------------------------------------
+
+The rework of the read address (commit 0bb0ef6) changed the top's draw. CI's
+run on that commit caught 24 of 30, with one proved equivalent, against 85%.
+The survivors are listed below; none of the new ones has a better test or an
+argument yet.
+
+======  ================================================================
+Number  Change
+======  ================================================================
+3       ``read_choice.v:90``, bit 3 of ``~secure_mask`` stuck at 0 (fall choice of tap 1)
+5       ``word_queue.v:47``, ``queue_slot == k`` stuck at 0 (as before)
+21      ``tap_scheduler.v:673``, reset constant of ``set_contribute`` inverted
+25      ``tap_scheduler.v:624``, ``&next_present[1:0]`` stuck at 1 in ``complete``
+29      ``read_choice.v:95``, ``candidate[k] & only_candidate`` stuck at 1
+30      ``tap_scheduler.v:601``, ``core_reset`` stuck at 0 for ``base_bank``
+======  ================================================================

@@ -43,7 +43,7 @@ top-6 and top-7 (commits 4e8bbec and c1ad2c4, `runs/top_second_pass.rst`).
 | Bit-exact against the model | every run | 12 of 12 runs pass | `signoff --only bench` | met |
 | Floating and main latency | 19 and 5 cycles | 19 and 5 | every bench run | met |
 | Coverage | sign-off bars | top 100% lines, 99.6% branches; tile 100% | `signoff --only coverage` | met |
-| Mutants, top | 85% of all, 70% in control | 25 of 30, 20 of 20 | runs/mutants.rst | open |
+| Mutants, top | 85% of all, 70% in control | 24 of 30 (1 equivalent) after the scheduler rework; control passes | CI on 0bb0ef6 | open |
 | Mutants, tile | 85% of all, 70% in control | 29 of 30 all; control 15 of 20 with the tile's own bench, 12 of 20 by the top's bench alone | xb_tile_1 | open at a release |
 | Tile setup at SS, 5% OCV | 0 ps slack | +4.3 ps (sign-off) | tile-5 | met |
 | Tile hold, both modes, every corner | 0 ps | +6.7 ps (sign-off, function); shift passes | tile-5 | met |
@@ -127,8 +127,8 @@ and the lock, design and bench checks of the tile, the schedule test, the
 four-state reset run, the tile's flow through placement (without timing-driven
 placement or setup repair) with its floorplan check and placed views, and
 `signoff run --early` on the placed tile and on the top's netlist. In a fresh
-clone of commit c1ad2c4 with an empty `HOME` all six steps passed in 22
-minutes, on a machine shared with two other runs, against the aim of 20.
+clone of commit 0bb0ef6 with an empty `HOME` all six steps passed in 20
+minutes (19 min 47 s).
 
 The stages rerun on changed content, and the top's default tile views are
 targets of the tile's flow, so a top run on a machine whose tile was built
