@@ -174,7 +174,8 @@ TILE_LEF ?= $(TILE)/farrow_tile.lef
 TILE_LIB_SLOW ?= $(TILE)/farrow_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE)/farrow_tile_fast.lib
 TOP_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-TOP_COMMON := flow/common/asap7.tcl flow/top/settings.tcl flow/top/views.tcl flow/top/func.sdc $(TOP_VIEWS)
+TOP_COMMON := flow/common/asap7.tcl flow/top/settings.tcl flow/top/views.tcl flow/top/capacity.tcl \
+	flow/top/func.sdc $(TOP_VIEWS)
 
 TOP_DONT_USE := $(TILE_DONT_USE)
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -35,15 +35,8 @@ set macro_buffer_delay 30.0
 # and the address's hold about 60 ps, so the read clock takes some of that slack.
 set sram_read_clock_delay 100.0
 
-# Global route
-# The platform's adjustment on every layer. A region adjustment over the tiles was
-# tried to free M6 and M7 there, but it took capacity away instead (M6 derated by
-# 44.8% with it against 27.6% without, with GRT-0114 underflow warnings).
-set routing_adjustment 0.25
-# M6 is the only horizontal layer over the tiles, and no pin lies on it, so it keeps
-# less in reserve for pin access. The probe of run top-8 had 1,034 nets crossing tile
-# 0 on M6 against about 1,000 tracks left by the platform's adjustment there.
-set m6_adjustment 0.10
+# Global route capacity
+source flow/top/capacity.tcl
 
 # Timing repair
 set setup_margin 0

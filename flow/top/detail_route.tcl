@@ -19,8 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Capacity
 # As in the global route
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+puts "M6 lowered again outside the tiles in [set_routing_capacity] regions"
 
 # Repair on routed parasitics
 # Electrical repair stays with placement, whose channels are sized for its repeaters.

@@ -35,15 +35,12 @@ foreach net [$block getNets] {
 puts "Non-default rules taken off: $ndr_nets nets"
 
 # Capacity
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+puts "M6 lowered again outside the tiles in [set_routing_capacity] regions"
 
 file mkdir $report_dir
-# The router halves M6 over the tiles, where it is the lowest free layer and a
-# via to M7 would block its neighbour tracks, so it reports overflow there at about
-# half the real use (run top-8's probe: 1,029 nets on 2,217 free tracks over tile 0,
-# with edges of capacity 3 used by 5). Rip-up cannot clear that, so three rounds are
-# run and the detailed router, which sees every track, takes the guides as they are.
+# With M6 over the tiles given back (set_routing_capacity), what overflow is left
+# lies in the ends. Three rounds of rip-up are run, and the overflow left is read
+# from the congestion report by region.
 global_route -congestion_iterations 3 -allow_congestion \
     -congestion_report_file $report_dir/congestion.rpt -verbose
 write_guides $build_dir/global_route.guide

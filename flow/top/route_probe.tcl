@@ -12,8 +12,7 @@ read_sdc flow/top/func.sdc
 set_asap7_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+puts "M6 lowered again outside the tiles in [set_routing_capacity] regions"
 
 # Three rounds of rip-up are enough to tell a floorplan that routes from one that
 # does not. The clock nets route as signals here, without the tree.

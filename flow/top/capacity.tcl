@@ -1,0 +1,63 @@
+# floating_ffe routing capacity for the global router, which global placement
+# (routability-driven), global route and the repair before detailed route share
+
+# The platform's adjustment on every layer. A region adjustment over the tiles was
+# tried to free M6 and M7 there, but it took capacity away instead (M6 derated by
+# 44.8% with it against 27.6% without, with GRT-0114 underflow warnings).
+set routing_adjustment 0.25
+# M6 is the only horizontal layer over the tiles, and no pin lies on it, so it keeps
+# less in reserve for pin access. The probe of run top-8 had 1,034 nets crossing tile
+# 0 on M6 against about 1,000 tracks left by the platform's adjustment there.
+set m6_adjustment 0.10
+# The global router takes half of M6 away wherever the layer below is blocked, as
+# over the tiles, since a via there would be wide enough to block a neighbour track
+# (its transition-layer rule). Nets only cross the tiles on M6, with no via over
+# them, so that half is given back: M6 is raised everywhere by the inverse of the
+# share the router keeps, and lowered again outside the tiles, which leaves the M6
+# adjustment above on both.
+set m6_router_share 0.5
+
+# Routing capacity for the global router
+# Every layer keeps the platform's adjustment and M6 its own. Over the tiles the
+# router keeps only m6_router_share of M6, so M6 is raised by its inverse and then
+# lowered outside the tiles (ends, bands and channels) to leave the same reserve
+# there as over the tiles. The regions stop a micron short of the die's east edge,
+# beyond whose last column of cells there is no edge to lower.
+proc set_routing_capacity {} {
+    global tile_master min_routing_layer max_routing_layer routing_adjustment \
+        m6_adjustment m6_router_share
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+    set_global_routing_layer_adjustment M6 [expr {1 - (1 - $m6_adjustment) / $m6_router_share}]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            set box [$inst getBBox]
+            lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $tiles] == 0} {
+        error "No tile found to set the M6 capacity over"
+    }
+    set tiles [lsort -integer -index 0 $tiles]
+    set die [$block getDieArea]
+    set east_edge [expr {[$die xMax] - $dbu}]
+    lassign [lindex $tiles 0] first_x tile_y0 - tile_y1
+    set last_x [lindex $tiles end 2]
+    set regions [list \
+        [list [$die xMin] [$die yMin] $first_x [$die yMax]] \
+        [list $last_x [$die yMin] $east_edge [$die yMax]] \
+        [list $first_x [$die yMin] $last_x $tile_y0] \
+        [list $first_x $tile_y1 $last_x [$die yMax]]]
+    foreach west [lrange $tiles 0 end-1] east [lrange $tiles 1 end] {
+        lappend regions [list [lindex $west 2] $tile_y0 [lindex $east 0] $tile_y1]
+    }
+    set outside [expr {1 - $m6_router_share}]
+    foreach region $regions {
+        set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $dbu}}] \
+            -layer M6 -adjustment $outside
+    }
+    return [llength $regions]
+}
+
