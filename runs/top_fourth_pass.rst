@@ -88,6 +88,53 @@ routability-driven, packed them between the second and fourth columns and
 in the gaps between the SRAM rows, and left the block's west side and most of
 the schedulers' fence (x = 47.25 to 60.47 um, 31% at synthesis) empty.
 
-Top-13 was taken on into detailed routing (8 threads, violations kept, the
-router stopped after nine rounds) to map the violations that this overflow
-leaves; its result is below.
+Top-13 was started into detailed routing, but its setup repair on
+global-route parasitics (-324.8 ps on 4,053 endpoints) had not finished its
+first report after 30 minutes, and it was stopped. With setup repair left out
+(``SKIP_SETUP_REPAIR=1``, as in top-10), hold repair added 2,210 buffers and
+the legalizer then found no site for nine of the LMS engine's flops in the
+east end within its default reach (DPL-0036); ``detail_route.tcl`` now runs
+it again with a reach of 200 by 60 um when that happens. Top-13 was then
+stopped in favour of top-14, whose global route is far cleaner.
+
+Top-14
+------
+
+The fix for the SRAM block: the schedulers' cells join the block's fence,
+which now runs to x = 60.47 um (6,130 um2 of cells and SRAMs, 23,787 cells),
+and global placement is routability-driven, on the capacity that the global
+route uses, at a target density of 0.66 in place of 0.72. The placer inflated
+the cells by 69.7% for routability. ``runs/floating_ffe_west_end.png`` shows
+the west end of top-12 and top-14 side by side (placed cells, then the
+congestion map after the tree): top-12's cells stand packed between the
+middle columns, top-14's spread over the whole end.
+
+.. code-block:: text
+
+   placed (ideal clocks)   Setup WNS -46.9 ps  TNS -594.7 ps   Hold WNS -65.0 ps (before the tree)
+                           (top-12: -85.6 ps, -2,543 ps)
+   after the tree          Setup WNS -108.1 ps TNS -20,132 ps  Hold WNS -0.4 ps at FF, +11.2 ps at SS
+                           (top-12: -122.4 ps, -3,213 ps, +0.9 ps)
+   global route            Setup WNS -243.6 ps, Hold WNS -53.7 ps (before repair)
+
+   Layer    Resource    Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2         545479    317334     58.18%       4 /  1 /    91
+   M3         718122    391593     54.53%       1 /  4 /   355
+   M4         574333    289649     50.43%       3 /  1 /   212
+   M5         549239    266430     48.51%       1 /  6 /   723
+   M6        2759266   1275808     46.24%       6 /  0 /  2859
+   M7        2314735    211263      9.13%       1 /  4 /   427
+   Total     7461174   2752077     36.89%      16 / 16 /  4667
+
+   tile        M6 nets   tracks under M8     free   usable     use
+   u_tile0        1109     2337      120     2217     1995   55.6%
+
+The total overflow fell from 75,259 (top-13) to 4,667. By region: 1,457
+horizontal and 1,499 vertical in the west end, 1,379 horizontal over the
+tiles (469 over tile 0), 199 in the bands and 133 in the channels. The
+placed slack improved too (-46.9 ps against -85.6 ps). After the tree the
+worst paths are the ADC inputs into ``u_buffer.adc_word`` (-108.1 ps), whose
+hold repair put long buffer strings on them, and the core reset into the LMS
+phase registers (-89.4 ps); the tree's hold repair added 8,883 buffers, and
+the TNS grew to -20,132 ps. Run times at 4 threads: global placement 16 min,
+detailed placement 5.5 min, clock tree 15.6 min, global route 3.8 min.

@@ -35,7 +35,15 @@ if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 puts "Cells moved off the tiles: [move_off_tiles]"
-detailed_placement
+# Hold repair puts its buffers on the input ports' registers, in the east end, which
+# stands at 68.5% after placement: in top-13 nine of the LMS engine's flops then
+# found no site within the legalizer's default reach of 500 sites and 100 rows
+# (DPL-0036). If that happens, legalization runs again with a reach of 200 um
+# across and 60 um up and down, into the bands along tile 7.
+if {[catch {detailed_placement} message]} {
+    puts "Legalization failed within the default reach ($message); it runs again with 200 um by 60 um"
+    detailed_placement -max_displacement {200 60}
+}
 check_placement -verbose
 global_connect
 global_route -congestion_iterations 3 -allow_congestion \

@@ -476,12 +476,14 @@ tapcell -distance 25 \
 
 # Fences
 # Every cell that belongs to a unit of the ends, by name or by its neighbours, is
-# held inside its fence, so the buffer and queues stay in the SRAM block, the
-# schedulers beside the SRAMs' pin faces that they address and the LMS engine beside
-# the APB side. The schedulers' fence holds the last SRAM column with its pin-access
-# channel, so the schedulers stand between its macros and face the pins of the
-# column before it, with room to keep each tap's logic together. The fences do not
-# overlap. Other cells may stand anywhere, and buffers added later join no fence.
+# held inside its fence, so the buffer, queues and schedulers stay in the SRAM
+# block and the LMS engine beside the APB side. The block's fence runs past the
+# last SRAM column and its pin-access channel by the width that the schedulers ask
+# for. The schedulers once had that part as a fence of their own, but it stood at
+# 31% while the block beside it stood at 68% at synthesis, and the global route of
+# top-12 overflowed between the SRAM columns (runs/top_fourth_pass.rst); in one
+# fence the two come to 60%. The fences do not overlap. Other cells may stand
+# anywhere, and buffers added later join no fence.
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set last_column 0
@@ -499,8 +501,7 @@ foreach sram $srams {
 set scheduler_width [expr {([dict get $unit_area scheduler] / $scheduler_utilization + $last_keepout) / $core_height}]
 set scheduler_end [expr {max($sram_end, $last_column + round($scheduler_width * $dbu))}]
 set fences [dict create \
-    block [list 0 [$core yMin] $last_column [$core yMax]] \
-    scheduler [list $last_column [$core yMin] $scheduler_end [$core yMax]] \
+    block [list 0 [$core yMin] $scheduler_end [$core yMax]] \
     west [list $scheduler_end [$core yMin] [expr {round($west_width * $dbu)}] [$core yMax]] \
     east [list [expr {round(($width - $east_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]]
 dict for {name box} $fences {
@@ -509,11 +510,15 @@ dict for {name box} $fences {
     $fence setRegionType INCLUSIVE
     dict set fences $name [list $box [odb::dbGroup_create $fence ${name}_cells]]
 }
+proc fence_of {found} {
+    return [expr {$found eq "scheduler" ? "block" : $found}]
+}
 dict for {inst found} $unit {
     if {$found in $end_units && ![$inst isFixed]} {
-        [lindex [dict get $fences $found] 1] addInst $inst
+        [lindex [dict get $fences [fence_of $found]] 1] addInst $inst
     }
 }
+dict set unit_area block [expr {[dict get $unit_area block] + [dict get $unit_area scheduler]}]
 dict for {name fence} $fences {
     lassign [lindex $fence 0] x0 y0 x1 y1
     set count [llength [[lindex $fence 1] getInsts]]
@@ -861,7 +866,7 @@ foreach inst $stages {
                     if {$found eq "stage"} {
                         lappend links $object
                     } elseif {$found in $end_units} {
-                        lappend points [box_middle [lindex [dict get $fences $found] 0]]
+                        lappend points [box_middle [lindex [dict get $fences [fence_of $found]] 0]]
                     } elseif {[$object isFixed]} {
                         set box [$object getBBox]
                         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/common/asap7.tcl
 source flow/top/views.tcl
+source flow/top/capacity.tcl
 
 read_db $build_dir/pdn.odb
 read_top_liberty
@@ -26,8 +27,13 @@ remove_buffers
 # overall utilization, since the channels and bands hold little, so the target
 # density is set from the ends. One timing-driven reweighting, at 30% overflow, is
 # enough here: most of the failing paths are set by logic depth, not by placement.
+# The placement is also routability-driven, on the global router's capacity as the
+# route will see it: at a target of 0.72 without it, the SRAM block's cells packed
+# between the middle columns and left its west side and the schedulers' part empty,
+# and the global route of top-12 and top-13 overflowed there.
+set_routing_capacity
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
-    -density $place_density -keep_resize_below_overflow 0
+    -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # Scan chains
 # Chains 0 to 23 hold the core flops and chain 24 the APB side's, so no chain mixes

@@ -26,7 +26,9 @@ set edge_register_strip 6.0
 # this density. At 0.62 the rebuilt scheduler's 62.2% took one step more, which left
 # the top at 47.3% placed (run top-11) against 52% +- 3.
 set end_utilization 0.625
-set place_density 0.72
+# The placer's target density: above the fences' utilization at synthesis (SRAM
+# block 60%, west 56%, east 62.5%), so that each fence's cells spread over it.
+set place_density 0.66
 
 # Units by instance name
 # Stage registers are the flops of the pipes that cross the strip. Each is placed
@@ -45,8 +47,8 @@ set west_units {taps* main_word*}
 set east_units {u_control* out_data* out_valid* regressor_* main_valid*}
 set channel_units $transport_pattern
 
-# The schedulers' fence holds the last SRAM column and is widened, if need be, to
-# hold their cells at this utilization.
+# The SRAM block's fence runs past the last SRAM column by the width that holds
+# the schedulers' cells at this utilization.
 set scheduler_utilization 0.6
 
 # Repair
