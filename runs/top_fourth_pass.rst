@@ -82,7 +82,7 @@ the second SRAM column (x = 18.5 um) and the fourth (x = 47.7 um), over the
 whole height; the rotators' part of the west end (x = 60 to 79 um) has none.
 
 The placed layout of top-12 shows why: the block's fence (x = 0 to 47.25 um)
-held 20,550 cells (2,919 um2 of cells besides the SRAMs, 68% of its free
+held 20,550 cells (2,919 um2 of cells besides the SRAMs, 57% of its free
 area at synthesis), and the placer, at a target density of 0.72 and not
 routability-driven, packed them between the second and fourth columns and
 in the gaps between the SRAM rows, and left the block's west side and most of

@@ -480,9 +480,9 @@ tapcell -distance 25 \
 # block and the LMS engine beside the APB side. The block's fence runs past the
 # last SRAM column and its pin-access channel by the width that the schedulers ask
 # for. The schedulers once had that part as a fence of their own, but it stood at
-# 31% while the block beside it stood at 68% at synthesis, and the global route of
+# 31% while the block beside it stood at 57% at synthesis, and the global route of
 # top-12 overflowed between the SRAM columns (runs/top_fourth_pass.rst); in one
-# fence the two come to 60%. The fences do not overlap. Other cells may stand
+# fence the two come to 52%. The fences do not overlap. Other cells may stand
 # anywhere, and buffers added later join no fence.
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]

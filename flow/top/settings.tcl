@@ -27,7 +27,7 @@ set edge_register_strip 6.0
 # the top at 47.3% placed (run top-11) against 52% +- 3.
 set end_utilization 0.625
 # The placer's target density: above the fences' utilization at synthesis (SRAM
-# block 60%, west 56%, east 62.5%), so that each fence's cells spread over it.
+# block 52%, west 56%, east 62.5%), so that each fence's cells spread over it.
 set place_density 0.66
 
 # Units by instance name
