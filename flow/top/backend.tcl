@@ -498,23 +498,33 @@ proc report_tile_crossings {guide_file report_file} {
 # Region of a point in um: the west end, the tile strip's channels, bands and
 # tiles, or the east end
 proc region_of {x y} {
-    global tile_master
+    global tile_master tile_boxes
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    # The tiles' boxes are read once per session.
+    if {![info exists tile_boxes]} {
+        set tile_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $tile_master} {
+                set box [$inst getBBox]
+                lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![llength $tile_boxes]} {
+            error "No tile in the database"
+        }
+    }
     set point_x [expr {round($x * $dbu)}]
     set point_y [expr {round($y * $dbu)}]
     set west ""
     set east ""
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tile_master} {
-            continue
+    foreach box $tile_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$point_x >= $x0 && $point_x <= $x1} {
+            return [expr {$point_y >= $y0 && $point_y <= $y1 ? "tiles" : "bands"}]
         }
-        set box [$inst getBBox]
-        if {$point_x >= [$box xMin] && $point_x <= [$box xMax]} {
-            return [expr {$point_y >= [$box yMin] && $point_y <= [$box yMax] ? "tiles" : "bands"}]
-        }
-        set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
-        set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+        set west [expr {$west eq "" ? $x0 : min($west, $x0)}]
+        set east [expr {$east eq "" ? $x1 : max($east, $x1)}]
     }
     if {$point_x < $west} {
         return west

@@ -4,14 +4,19 @@ source flow/top/settings.tcl
 source flow/common/asap7.tcl
 source flow/top/backend.tcl
 
-read_db $build_dir/routed.odb
+# The routed database by default; a run still in progress can be mapped from its
+# global route and one round's report (ROUTE_DB=global_route.odb and
+# ROUTE_REPORT=route_drc.rpt-N.rpt, names in the build and report folders).
+set route_db [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "routed.odb"}]
+set route_report [expr {[info exists ::env(ROUTE_REPORT)] ? $::env(ROUTE_REPORT) : "route_drc.rpt"}]
+read_db $build_dir/$route_db
 
 # Each entry of the router's report gives its kind, then its box and layer. An
 # entry that does not read so stops the count.
 set counts [dict create]
 set entries 0
 set kind ""
-set channel [open $report_dir/route_drc.rpt]
+set channel [open $report_dir/$route_report]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*violation type: (.*)$} $line -> kind]} {
         incr entries
@@ -33,7 +38,7 @@ set lines [list "Violations in the report: $entries"]
 foreach key [lsort [dict keys $counts]] {
     lappend lines "$key: [dict get $counts $key]"
 }
-set report [open $report_dir/route_violations.rpt w]
+set report [open $report_dir/[expr {$route_report eq "route_drc.rpt" ? "route_violations.rpt" : "$route_report.by_region"}] w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
