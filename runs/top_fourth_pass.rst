@@ -138,3 +138,85 @@ hold repair put long buffer strings on them, and the core reset into the LMS
 phase registers (-89.4 ps); the tree's hold repair added 8,883 buffers, and
 the TNS grew to -20,132 ps. Run times at 4 threads: global placement 16 min,
 detailed placement 5.5 min, clock tree 15.6 min, global route 3.8 min.
+
+Hold buffers after top-14's tree
+--------------------------------
+
+The tree's hold repair added 8,883 buffers (648 um2), counted in the clock
+tree database by what each string of them ends on:
+
+.. code-block:: text
+
+   ADC and main-path inputs (port buffers, adc_word, main_word)   5,935   west end
+   scan inputs (SI) of the next flop in a chain                   2,868   1,816 west, 1,010 east, 42 bands and channels
+   LMS engine (u_control)                                            80   east end
+
+About seven buffers stand on each of the 864 sample and main-path inputs. The
+input budget counts from the mean clock arrival, and with 5% derates on an
+insertion delay of about 600 ps at FF the capture register needs about 90 ps
+of data delay for hold there; BUFx2 is about four times slower at SS than at
+FF, so the same strings cost about 350 ps at SS, and the ADC inputs then miss
+setup (-108.1 ps after the tree). Clocking the input registers early within
+the port window, rather than at the mean, would trade setup slack that these
+paths have for the hold they lack; ordering the scan chains by clock branch
+would cut the SI strings. Neither has been tried.
+
+Detailed route of top-14
+------------------------
+
+Repair before the route: hold only (``SKIP_SETUP_REPAIR=1``), 5,062 more
+hold buffers; the legalizer placed them within its default reach. The router
+ran at 8 threads with violations kept and a limit of nine rounds, at a peak
+of 17.4 GB.
+
+.. code-block:: text
+
+   round   violations   minutes
+   0           88,799      18.9
+   1           59,489      23.3
+   2           61,760      14.8
+   3           49,133      34.4
+   4           46,852      29.7
+
+The run was stopped in round 5: it was not converging (4.6% in the last
+round), and the four rounds left would have taken two more hours. It was
+started again to end after round 0, so that the layout, GDS and sign-off
+could follow with every miss in view (below).
+
+The router's report after round 2 (61,760 violations; the report keeps at most
+10,000 of a kind, so 37,675 entries) sorted by region with
+``make top-route-violations`` (``ROUTE_DB=global_route.odb
+ROUTE_REPORT=route_drc.rpt-2.rpt``):
+
+.. code-block:: text
+
+   west end   34,392   M2 8,802  M3 8,001  M4 7,591  M5 2,946  M6 2,208  M7 267, vias 4,572
+   east end    2,630
+   tiles         317   M6 303, V6 13, M7 1
+   bands         259
+   channels       77
+
+M6 over the tiles routes: 317 entries over all eight tiles, against 2,208 on
+M6 in the west end alone. This is the detailed router's answer to review
+finding 9. The violations are the west end's, and the east end's on a smaller
+scale: both stand at 66 to 69% after placement, before the tree's 8,883 and
+the route's 5,062 hold buffers, most of which stand in the west end.
+
+After round 4 (46,852 violations, 31,977 entries in the report) the map is
+plainer still:
+
+.. code-block:: text
+
+   west end   31,596   M2 8,379  M3 6,268  M4 7,455  M5 2,928  M6 2,377  M7 298, vias 3,889
+   east end      374
+   bands           6
+   tiles           1
+
+By position in the west end, 29,993 of the 31,596 stand within 20 um of the
+west edge (10,654 between x = 4 and 8 um), and by height in the gaps between
+the SRAM rows and above and below them (y = 0 to 20, 40 to 50, 100 to 120 and
+140 to 160 um). That is where the 864 sample and main-path inputs enter on M4,
+with their port buffers, their registers and the 5,935 hold buffers of the
+tree's repair. The rest of the end, the SRAM block's middle columns included,
+routes. The next pass must take the hold strings off the inputs (above)
+before it routes again.
