@@ -1,4 +1,10 @@
-include = "signoff/floating_ffe.limits.toml"
+# The bumps that feed the drop analysis stand in floating_ffe_power.toml, which the
+# top flow writes from its final database ([[rebuilt]] below holds the two copies
+# equal).
+include = [
+    "signoff/floating_ffe.limits.toml",
+    "signoff/floating_ffe_power.toml",
+]
 design = "design.json"
 patience = 4
 
@@ -12,6 +18,10 @@ tile = "build/farrow_tile"
 synth = "$top/synth.v"
 odb = "$top/final.odb"
 gds = "$top/final.gds"
+
+[[rebuilt]]
+committed = "signoff/floating_ffe_power.toml"
+built = "$top/power_sources.toml"
 
 [[mode]]
 name = "func"

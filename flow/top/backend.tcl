@@ -51,8 +51,10 @@ set bump_size 16.0
 
 # Fill
 # Plain fillers only: the kit's decap cells carry M1 inside, which can clash with the
-# router's M1 pin access.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# router's M1 pin access. Each Vt has its own, since a gap takes the filler of its
+# neighbours' Vt (with RVT alone, top-14's fill stopped on DPL-0050 at SLVT).
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Repeaters over the tiles
 # Repair spaces its repeaters along the long nets without regard to the tiles, so a

@@ -81,7 +81,9 @@ proc clock_buffer {name master_name x y input} {
     $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] $row_y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    # A Verilog module has one namespace for its cells and wires, so the net takes
+    # its own name.
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output

@@ -13,6 +13,23 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Names
+# A Verilog module has one namespace for its cells and wires. The clock tree of
+# runs up to top-14 named each of its own buffers after the net it drives, which
+# the sign-off's netlist reader refuses, so such a cell takes the suffix _cell.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        if {[$block findInst ${name}_cell] ne "NULL" || [$block findNet ${name}_cell] ne "NULL"} {
+            error "Cannot rename $name: ${name}_cell is taken"
+        }
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "Cells renamed apart from a net of the same name: $renamed"
+
 # Fill
 filler_placement $fill_cells
 check_placement -verbose
