@@ -42,10 +42,10 @@ gds = "$tile/final.gds"
 lib = { slow = "$tile/farrow_tile_slow.lib", typical = "$tile/farrow_tile_typical.lib", fast = "$tile/farrow_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and the chains are threaded through the tiles' scan inputs, which the tiles read only in shift (their scan_en comes from the top's, held at 0 here)"
 
 # Scan shift keeps the functional ports' budgets, as the shift SDC states them.
 [[timing.port]]
@@ -95,3 +95,55 @@ input_ns = [0.0, 0.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.0]
+
+# Clock-domain crossings (doc/spec.rst, Configuration transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.configuration.acknowledge", "u_control.registers.state_request"]
+reason = "ack and req of the four-phase configuration handshake, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_control.core_reset_sync.stage1", "u_control.registers.core_reset_sync.stage1"]
+reason = "the core reset, asserted at once and released through a synchronizer on clk, and seen by the APB side through a synchronizer on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_control.apb_reset_sync.stage1"]
+reason = "the APB reset, asserted at once and released through a synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_control.registers.held_gain",
+    "u_control.registers.held_enable",
+    "u_control.registers.held_delay",
+    "u_control.registers.held_phase",
+    "u_control.registers.held_gain_step",
+    "u_control.registers.held_freeze",
+    "u_control.registers.held_latency",
+    "u_control.registers.held_delay_step",
+    "u_control.registers.held_mask",
+]
+reason = "the held word set and mask on pclk, stable while req is high, copied into core registers in the cycle in which the synchronized req is first seen high with ack low"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_control.configuration.snapshot_gain",
+    "u_control.configuration.snapshot_delay",
+]
+reason = "the snapshot of the live gains and delays on clk, taken with ack and stable by the edge at which the synchronized ack rises, copied on the edges of REQ"
+
+# Ports that the register map leaves unused (doc/interface.rst, Registers)
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field above bit 24, and unlisted bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "addresses are word addresses with apb_paddr[1:0] ignored, and no register has a field above bit 24, so those write bits are ignored"
