@@ -10,7 +10,8 @@ from the clock tree on. Run top-6 used the RTL and top flow of
 commit 4e8bbec to placement and commit c1ad2c4 from the clock tree on, and
 top-7 the RTL of commit c1ad2c4 with the flow of 4e8bbec. Run top-1 used the
 RTL and flow of commit fcc84cc. Runs top-8 to top-12 are described in
-``top_third_pass.rst`` with their commits. The tile-5 and tile-6 rows were
+``top_third_pass.rst`` and runs top-13 and top-14 in ``top_fourth_pass.rst``,
+with their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
 at the fast corner. Figures that rest on the SRAM's typical-only Liberty are
@@ -179,7 +180,27 @@ Records
      - -85.6 (placed), -122.4 (clock tree), -317.7 (global route, before repair)
      - -2,543 (placed), -3,213 (clock tree)
      - +0.9 (clock tree), -42.0 (global route, before repair)
-     - 128,758 on M6 (router's derated capacity)
+     - 200,882, of which 128,758 on M6 (router's derated capacity)
      - not run
      - placed, utilization 50.5%
      - 12,272 (cells and SRAMs)
+   * - top-13
+     - floating_ffe
+     - global route (top-12's tree; detailed route stopped in its repair)
+     - -324.8 (global route, before repair)
+     - -389,498 (global route, before repair)
+     - -44.4 (global route, before repair)
+     - 75,259 (M6 given back over the tiles), 45,928 horizontal and 14,080 vertical of it in the west end
+     - not run
+     - as top-12
+     - as top-12
+   * - top-14
+     - floating_ffe
+     - detailed route, one round, violations kept; fill, GDS and a full sign-off run (``top_fourth_pass.rst``)
+     - -46.9 (placed), -108.1 (clock tree), -243.6 (global route, before repair), -478.3 (routed, extracted)
+     - -594.7 (placed), -20,132 (clock tree)
+     - -0.4 (clock tree), -53.7 (global route, before repair), -93.5 (routed, extracted)
+     - 4,667
+     - 88,799 after one round (46,852 after five rounds of a run stopped as not converging)
+     - 58,788 (placed)
+     - 9,105 (placed cells)

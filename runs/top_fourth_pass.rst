@@ -152,14 +152,30 @@ tree database by what each string of them ends on:
    LMS engine (u_control)                                            80   east end
 
 About seven buffers stand on each of the 864 sample and main-path inputs. The
-input budget counts from the mean clock arrival, and with 5% derates on an
-insertion delay of about 600 ps at FF the capture register needs about 90 ps
-of data delay for hold there; BUFx2 is about four times slower at SS than at
-FF, so the same strings cost about 350 ps at SS, and the ADC inputs then miss
-setup (-108.1 ps after the tree). Clocking the input registers early within
-the port window, rather than at the mean, would trade setup slack that these
-paths have for the hold they lack; ordering the scan chains by clock branch
-would cut the SI strings. Neither has been tried.
+input budget counts from the register whose clock arrival stands nearest the
+mean at every corner (the reference pin of ``at_mean_arrival``). One path, from
+the tree's database with placement parasitics:
+
+.. code-block:: text
+
+   adc_data[298] -> u_buffer.adc_word[298]       reference pin   capture register   (without the 5% derates)
+   SS, setup (reference late, register early)    892.2 ps        789.8 ps           849.7 and 831.4 ps
+   FF, hold (reference early, register late)     599.0 ps        793.9 ps           630.5 and 756.1 ps
+
+At SS the input register is clocked 18 ps before the reference, at FF 126 ps
+after it. The tree is balanced at SS only (``flow/top/cts.tcl``). Its stations
+along the strip reached 802, 675, 604, 530, 496, 563, 599, 636 and 766 ps
+before padding, so the middle ones were brought up to the ends by about 300
+ps of padding buffers, while the west end hangs on the long spine from the
+middle, whose delay is mostly wire. We read the corner difference as the
+buffers' delay shrinking more from SS to FF than the wire's; the clock paths
+have not yet been traced stage by stage to confirm it. The hold need at FF is thus about 130 ps at the west end's inputs, the
+repair filled it with BUFx2 strings (about 13 to 27 ps each at FF, 30 to 63 ps
+at SS), and the ADC inputs then miss setup at SS (-108.1 ps after the tree).
+A tree whose branches scale alike from SS to FF (repeaters on the spine at a
+shorter pitch, less padding near the middle) would remove most of it, and
+ordering the scan chains by clock branch would cut the SI strings. Neither
+has been tried.
 
 Detailed route of top-14
 ------------------------
@@ -220,3 +236,102 @@ with their port buffers, their registers and the 5,935 hold buffers of the
 tree's repair. The rest of the end, the SRAM block's middle columns included,
 routes. The next pass must take the hold strings off the inputs (above)
 before it routes again.
+
+Layout of record of top-14
+--------------------------
+
+The route that was started again (hold repair only, then one round of the
+detailed router, 39 minutes in all) kept 88,799 violations and left no net
+unrouted. Its own stage report, on extracted parasitics, gave setup -478.3 ps
+at SS and hold -93.5 ps at FF, and a clock tree 40% faster than after the tree
+(mean 512.8 ps at SS). That clock figure is wrong: the tree's own buffers were
+named after the nets they drive (``clock_tap_west`` and 54 more), and reading
+the SPEF back, OpenSTA took those nets' nodes for pins of the cells of the same
+name and left them unannotated (STA-1652, over 1,000 warnings). The sign-off,
+which reads the layout with its own extraction, measured the tree at a mean of
+889 ps at SS. The tree now names its nets apart (``cts.tcl``), and the finish
+stage renames such cells in older databases (``finish.tcl``). With the cells
+renamed, the finish stage's report agrees with the sign-off:
+
+.. code-block:: text
+
+   Setup at slow: WNS -452.5 ps, TNS -554214.6 ps     Hold at fast: WNS -78.7 ps
+   Clock clk at slow: 10140 registers, mean 888.9 ps, 774.2 to 1004.9 ps
+     West port registers 864, mean 956.4 ps, at most 115.2 ps from the mean of all
+     East port registers 784, mean 801.2 ps, at most 114.8 ps from the mean of all
+     Tile clock pins 8, 521.5 to 573.2 ps at the pin
+   (after the tree, on placement parasitics: mean 818.2 ps; west port
+    registers at a mean of 843.5 ps, at most 48.8 ps from the mean of all;
+    east 808.4 ps, 22.3 ps; tile pins 518.3 to 532.5 ps)
+
+Against the mean of all registers (818.2 ps after the tree, 888.9 ps routed),
+the west port registers moved from +25 ps to +68 ps and the east ones from
+-10 ps to -88 ps: the tree is balanced on an estimate of its wires, and the estimate
+and the extraction part most on the long, wire-dominated branches. The balance
+has to be judged on wires like the routed ones before the next route.
+
+Finish, GDS and the first full sign-off run of the top
+------------------------------------------------------
+
+The finish stage (fill in every Vt, final netlists, parasitics, bumps) took
+4.8 min and the GDS 20 s (234 MB, the tiles' layouts merged, the SRAMs left
+empty as the kit has no layout for them). Two faults of the flow were met on
+the way and fixed: the fill list held the RVT fillers only (DPL-0050 at SLVT),
+and the sign-off's netlist reader refused the 55 tree buffers named after their
+nets (above).
+
+``signoff run signoff/floating_ffe.toml -D top=build/top14`` (configuration as
+at commit fa2e7c5), checks as they ended:
+
+.. code-block:: text
+
+   PASS  lock rebuilt size placement bench grid design coverage macros
+         parasitics corners gatesim power constrained exceptions
+   FAIL  crossings    211 crossings with no [[crossing]] entry
+   FAIL  structure    7 constant APB read bits, 9 unread APB inputs
+   FAIL  equiv        24 tile scan inputs differ from the synthesized netlist
+   FAIL  rtl          the same tile scan inputs; 5 registers undecided with them
+   FAIL  electrical   1,057 pins over the slew limit at SS
+   FAIL  slack        setup -463.9 ps at SS (5,670 endpoints), hold -34.8 ps at FF (417)
+   OPEN  mutants      25 of 30 (pending)
+   FAIL  ir           47.3% on VDD, 45.0% on VSS, worst at SRAM banks[1].columns[0]
+   FAIL  lvs          2,439 shorts (the router's)
+   FAIL  routing      4 of 44 rule items pass
+   FAIL  sdc          scan ports' budget of [0, 0] ns in func
+   FAIL  clocks       port skew 115.2 ps at SS (45.2 allowed), 1,388 of 1,415 port registers over
+   FAIL  drc          3 of 25 rules pass on 256 of the 1,280 windows (M4 spacing 2,439
+                      and 1,110, M4 bends 1,442, M5 spacing 1,198 and 18 rules more)
+   FAIL  levels       the tile's sign-off report predates a change to rtl/config_core.v
+   ERROR record       runs/signoff.csv had no row for the top
+   SIGNOFF FAIL (16 passed), 25.6 min
+
+The first four are the configuration's, since the top had never had a full run:
+the crossings of the configuration handshake and the two resets, the APB bits
+that the register map leaves unused, and the tiles' scan inputs, which the
+chains thread and which the tiles read only in shift, are now listed in
+``signoff/floating_ffe.toml``. Runs of those checks alone on the same layout
+then passed: crossings 7 of 7, structure 7 of 7, equiv 6 of 6, rtl 6 of 6.
+The others are the layout's, and stand in ``signoff/pending``.
+
+What the next pass has to change
+--------------------------------
+
+In the order in which they stand in the way:
+
+1. The clock tree's balance across corners and against the routed wires. The
+   west end's input registers sit 126 ps after the port's reference register
+   at FF (18 ps before it at SS), which strings about seven hold buffers on
+   each of the 864 inputs, and after the route the port registers stand up to
+   115 ps from the mean at SS. The spine's stations and the padding should be
+   balanced so that they scale alike from SS to FF, on a wire estimate that
+   the extraction bears out (the tree's estimate and the sign-off differed by
+   about 70 ps on the long branches).
+2. The west edge. With the hold strings gone, the 864 inputs, their port
+   buffers and registers still stand within 20 um of the west edge, between
+   the SRAM rows; the router's violations are there.
+3. The supply of the west end: 47.3% of static drop at an SRAM, not yet
+   traced.
+4. The scan chains' hold strings (2,868 buffers): chains ordered by clock
+   branch.
+5. The core reset into the LMS phase registers (-89.4 ps after the tree), and
+   the scan ports' budget in functional mode, which the sdc check refuses.
