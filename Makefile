@@ -374,10 +374,11 @@ define flat_timing
 		$(TIME) sta -no_init -exit -threads $(CHECK_THREADS) tests/flat_timing/flat_timing.tcl
 endef
 
+# The sign-off names its parasitics by its corners: SS.spef for slow, FF.spef for fast.
 flat-timing:
 	mkdir -p $(CHECKS)
-	status=0; for corner in slow fast; do \
-		$(call flat_timing,$$corner,$(TOP_SIGNOFF_OUT)/layout/final.v,$(TILE_SIGNOFF_OUT)/layout/final.v,$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef,$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef,flat_timing,0) \
+	status=0; for pair in slow:SS fast:FF; do corner=$${pair%%:*}; spef=$${pair##*:}; \
+		$(call flat_timing,$$corner,$(TOP_SIGNOFF_OUT)/layout/final.v,$(TILE_SIGNOFF_OUT)/layout/final.v,$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef,$(TILE_SIGNOFF_OUT)/parasitics/$$spef.spef,flat_timing,0) \
 		2>&1 | tee $(CHECKS)/flat_timing_$$corner.log || status=1; done; exit $$status
 
 flat-timing-dry: check-views
