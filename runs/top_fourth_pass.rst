@@ -313,6 +313,33 @@ chains thread and which the tiles read only in shift, are now listed in
 then passed: crossings 7 of 7, structure 7 of 7, equiv 6 of 6, rtl 6 of 6.
 The others are the layout's, and stand in ``signoff/pending``.
 
+The tile's sign-off was run again on the current RTL (SIGNOFF PASS, 28
+passed), and the top's full run was repeated with the configuration of commit
+04a81a3 and ``--record``: SIGNOFF FAIL with 20 checks passed, open on
+mutants, routing, ir, drc, lvs, slack, clocks, electrical and sdc (all in
+``signoff/pending``), and failed on levels alone, since the tile's run was
+emptying its folder when the top's run began; ``--only levels`` on the same
+files afterwards passed. That run's figures went into ``runs/signoff.csv``;
+its power (218.6 mW) leaves the tiles out, since their report was missing,
+while the first run, with the tile's report in place, gave 462.7 mW, about
+218.6 mW and eight times the tile's 30.5 mW.
+
+Flat timing of the layout of record
+-----------------------------------
+
+``make flat-timing`` (both netlists and the sign-off's parasitics of each
+level, top-14's layout with the tile of record):
+
+.. code-block:: text
+
+   slow   setup: worst -452.5 ps, into a tile -253.0, out of a tile -153.5   hold: worst +15.9 ps
+   fast   setup: worst +19.0 ps                                              hold: worst -71.2 ps, into a tile +28.6, out of a tile +39.6
+
+Setup agrees with the sign-off (-463.9 ps) and with the finish stage
+(-452.5 ps). Hold at fast is worse flat (-71.2 ps) than in the sign-off's
+timing with the tile's views (-34.8 ps at FF), on paths inside the top; the
+gap has not been traced.
+
 What the next pass has to change
 --------------------------------
 

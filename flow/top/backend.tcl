@@ -505,16 +505,7 @@ proc region_of {x y} {
     set dbu [$block getDbUnitsPerMicron]
     # The tiles' boxes are read once per session.
     if {![info exists tile_boxes]} {
-        set tile_boxes {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $tile_master} {
-                set box [$inst getBBox]
-                lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        if {![llength $tile_boxes]} {
-            error "No tile in the database"
-        }
+        set tile_boxes [tile_boxes]
     }
     set point_x [expr {round($x * $dbu)}]
     set point_y [expr {round($y * $dbu)}]

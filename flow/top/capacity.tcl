@@ -17,6 +17,22 @@ set m6_adjustment 0.10
 # adjustment above on both.
 set m6_router_share 0.5
 
+# Boxes of the tiles in database units, {xMin yMin xMax yMax} each
+proc tile_boxes {} {
+    global tile_master
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![llength $boxes]} {
+        error "No tile in the database"
+    }
+    return $boxes
+}
+
 # Routing capacity for the global router
 # Every layer keeps the platform's adjustment and M6 its own. Over the tiles the
 # router keeps only m6_router_share of M6, so M6 is raised by its inverse and then
@@ -30,17 +46,7 @@ proc set_routing_capacity {} {
     set_global_routing_layer_adjustment M6 [expr {1 - (1 - $m6_adjustment) / $m6_router_share}]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $tile_master} {
-            set box [$inst getBBox]
-            lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {[llength $tiles] == 0} {
-        error "No tile found to set the M6 capacity over"
-    }
-    set tiles [lsort -integer -index 0 $tiles]
+    set tiles [lsort -integer -index 0 [tile_boxes]]
     set die [$block getDieArea]
     set east_edge [expr {[$die xMax] - $dbu}]
     lassign [lindex $tiles 0] first_x tile_y0 - tile_y1

@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/common/asap7.tcl
 source flow/top/views.tcl
+source flow/top/capacity.tcl
 
 read_db $build_dir/global_place.odb
 read_top_liberty
@@ -23,13 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 # wide repeaters that repair picks for long wires (BUFx12f, BUFx16f), but for four
 # of BUFx4f, which still drives a tile's length of M6, so the repeaters moved into a
 # channel are narrowed to that.
-set tile_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tile_master} {
-        set box [$inst getBBox]
-        lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
+set tile_boxes [tile_boxes]
 set clearance [expr {round(($macro_halo + 0.108) * $dbu)}]
 set row_step [expr {round(0.27 * $dbu)}]
 

@@ -25,23 +25,47 @@ own configuration and a `[frozen]` table) each end in SIGNOFF PASS with 28
 checks passed. The tile's control mutants still fall under their bar by the
 top's bench alone, which binds at a release.
 
-The top was placed five more times with the rebuilt fetch scheduler, after
-fixes to the core reset's distribution, the load registers' enable and the
-scan chains' order. Run top-12 (RTL of commit 6139d5f, flow of commit 36f270a)
-is placed at -85.6 ps at SS with ideal clocks, at 50.5% utilization. All of its
-47 endpoints below -30 ps are the SRAM read address, which the SRAMs' read
-clock, 100 ps after the registers, is there to cover (after the tree of top-11
-that family read -43.8 ps). Every other path is within -30.0 ps. The global
-route of the placed top (`make top-route-probe`, runs top-8 and top-10) gives
-the M6 count over the tiles for review finding 9: at most 1,037 nets cross a
-tile on M6, on 2,217 free tracks. The router still overflows there, on about
-half the tracks, which we take for its own derating over macros. Run top-10
-(RTL of commit 1693056) is the first to reach detailed routing. The router's
-first round ended with 415,950 violations, and the run was stopped in the
-second for time, so the top has no clean route, GDS, views or full sign-off
-run yet.
-`runs/top_third_pass.rst` has the record. RTL freeze is not declared.
-`runs/README.rst` gives the commit of every run.
+The top reached its layout and its first full sign-off run this time, in run
+top-14 (RTL of commit 6139d5f; flow of commits ec8515a, ad4f4de and fa2e7c5;
+sign-off configuration of commit 04a81a3). Two causes of the top's
+congestion were found and fixed. The global router halves M6 wherever the
+layer below is blocked, as over the tiles, and the flow now gives that half
+back (`flow/top/capacity.tcl`); and the SRAM block's cells had packed between
+its middle columns, which one fence for the block and the schedulers and a
+routability-driven placement cured. The global route's overflow fell from
+200,882 (top-12) to 75,259 (top-13) and 4,667 (top-14), and top-14 placed at
+-46.9 ps at SS with ideal clocks (top-12: -85.6 ps), at 50.6% utilization.
+
+The detailed router does not converge on top-14: 88,799 violations after its
+first round and 46,852 after its fifth, when it was stopped. After that round
+only 381 of the 31,977 mapped violations lie outside the west end, one of them
+over the tiles: M6 over the tiles routes (review finding 9). Almost all of the
+rest (29,993) lie within 20 um of the west edge, where the 864 sample and
+main-path inputs enter with their registers and the 5,935 hold buffers that the
+tree's repair strung on them. The tree is balanced at SS only, and at FF the
+west end's input registers are clocked 126 ps after the port's reference
+register (18 ps before it at SS), so those inputs need about 130 ps of hold
+delay at FF, which costs them their setup at SS (-108.1 ps after the tree).
+
+The layout of record is the route stopped after its first round (88,799
+violations kept), with fill and GDS. Its first full sign-off run also found the
+top's configuration lacking its clock-domain crossings, its unused APB bits and
+the tiles' scan inputs, which the chains rewire; those entries were added. The
+second full run ended in SIGNOFF FAIL with 20 checks passed (crossings,
+structure, equiv and rtl among them). Every failing check but one is open in
+`signoff/pending`. The one, levels, failed because the tile's own sign-off was
+being run again at the same time; run alone on the same files it passes. Its
+open items:
+- setup -463.9 ps at SS (5,670 endpoints) and hold -34.8 ps at FF;
+- port registers up to 115 ps from the mean clock arrival;
+- 1,057 pins over the slew limit;
+- 2,439 shorts in LVS and 22 of 25 DRC rules failing (the router's unresolved
+  violations);
+- a static drop of 47.3% at an SRAM of the west end (not yet traced);
+- the top's mutant draw (25 of 30).
+
+`runs/top_fourth_pass.rst` has the record and `runs/README.rst` the commit of
+every run. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -53,24 +77,24 @@ run yet.
 | Mutants, tile | 85% of all, 70% in control | 29 of 30 all; control 15 of 20 with the tile's own bench, 12 of 20 by the top's bench alone | tile sign-off, rebuilt tile-5 | met, open at a release |
 | Tile setup at SS, 5% OCV | 0 ps slack | +4.3 ps (tile-5), +3.0 ps after the Vt ECO (sign-off) | tile-5, tile-6 | met |
 | Tile hold, both modes, every corner | 0 ps | +6.7 ps at both (sign-off, function); shift passes | tile-5, tile-6 | met |
-| Top setup at SS | 0 ps; about -45 ps at placement | -85.6 ps placed, all on the SRAM read address, other paths within -30.0 ps; -150.9 ps after the tree in top-11 (scan links across the strip, since kept to one end) | top-12, top-11 | open |
-| Top hold at FF | 0 ps | -1.6 ps after the clock tree and its repair | top-11 | open |
+| Top setup at SS | 0 ps; about -45 ps at placement | -46.9 ps placed; -108.1 ps after the tree (ADC inputs behind their hold strings); -463.9 ps on the layout of record (sign-off, 5,670 endpoints) | top-14 | open |
+| Top hold at FF | 0 ps | -0.4 ps after the clock tree and its repair; -34.8 ps on the layout of record (sign-off, 417 endpoints) | top-14 | open |
 | Tile DRC, LVS, routing | clean | clean (sign-off `drc`, `lvs`, `routing`) | tile-5, tile-6 | met |
 | Tile static IR drop | at most 1.0% | 0.93% VDD, 0.88% VSS at the top's via-stack points; 0.89% and 0.85% after the Vt ECO | tile-5, tile-6 | met |
-| Top DRC, LVS, IR | clean, 1.5% | not routed clean: 415,950 router violations after the first round | top-10 | open |
+| Top DRC, LVS, IR | clean, 1.5% | router: 88,799 violations kept after one round (46,852 after five in a run stopped as not converging); LVS 2,439 shorts; drop 47.3% at an SRAM; DRC fails 22 of 25 rules on the windows the deck ran on | top-14 | open |
 | Tile utilization | 58% | 58.3% (routed, fill aside) | tile-5 | met |
-| Top utilization | 52% +- 3 | 50.5% placed (with taps and buffers); 47.3% in top-11, whose outline was one band step larger | top-12 | met at placement |
-| Outline | 5:1, pins on the short edges | 794.0 x 158.76 um, pins west and east | top-12 | met |
-| Channels between tiles | at most 10 um | 3.02 um | top-12 | met |
+| Top utilization | 52% +- 3 | 50.6% placed (with taps and buffers) | top-14 | met at placement |
+| Outline | 5:1, pins on the short edges | 794.0 x 158.76 um, pins west and east | top-14 | met |
+| Channels between tiles | at most 10 um | 3.02 um | top-14 | met |
 | Cells | about 240,000 | about 509,600 (8 x 57,353 + 50,790) | tile-5, top-11 synthesis | open |
-| Top's own cells | at most 1.5 x 32,000 | 50,790 with synthesis buffers | top-11 synthesis | not judged (the `size` check, which leaves buffers aside, passed on top-4's 50,261) |
+| Top's own cells | at most 1.5 x 32,000 | 50,790 with synthesis buffers | top-14 synthesis | met (sign-off `size` on the layout of record; it leaves buffers aside) |
 | SLVT share | at most 32% | tile 1.3% after the Vt recovery ECO (34.8% before), top 11.9% (placed) | tile-6, top-11 | met |
 | RVT share | at least 30% | tile 85.8% (tile-6), top 86.0% (placed) | tile-6, top-11 | met |
 | TT leakage | reported | tile 18.2 uW after the Vt ECO (182.6 before); top 1,635 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-6, top-11 | reported |
-| Port registers' clock arrival | within 5% of the period of the mean | west 22.0 ps, east 21.8 ps from the mean at SS | top-10 | met (own report) |
-| M6 usage over the tiles | fits | 1,037 nets on M6 over tile 0 against 2,217 free tracks (47%); the global router reports overflow there on its own derated capacity (about half the tracks) | top-10 probe | met by track count, not yet confirmed by a detailed route |
+| Port registers' clock arrival | within 5% of the period of the mean | after the tree: west at most 48.8 ps, east 22.3 ps from the mean at SS; on the layout of record 115.2 ps and 114.8 ps (sign-off: 1,388 of 1,415 port registers over) | top-14 | open (own report) |
+| M6 usage over the tiles | fits | 1,109 nets on M6 over tile 0 against 2,217 free tracks; the detailed router left 1 violation over all eight tiles after five rounds (317 after three) | top-14 | met |
 
-The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. Open items that
+The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. The sign-off's power check gives the top 462.7 mW on the same workload with its eight tiles, each counted at its own sign-off's power, on the layout of record of run top-14 and with 5 mW for each SRAM as the specification counts (an estimate: the SRAM model is typical only and the route is unfinished). Open items that
 the sign-off command counts, and the misses of our own checks, are listed in
 `signoff/pending`.
 
@@ -91,8 +115,8 @@ The scan shift check passed on the routed tile (3 chains of 1,136, 1,136
 and 1,134 flops) and on the placed top of run top-12, whose chains keep to one
 end (12 chains on `clk` of 1,694 to 1,698 flops through the western tiles, 12 of
 1,408 to 1,420 through the eastern ones, and one of 271 on `pclk`). Flat
-timing has run only as a dry run on placed databases, since the top is not
-routed. `make targets` on the routed tile of run tile-5 failed on its SLVT share, and on the Vt-recovered tile of run tile-6 it passes;
+timing ran on the layout of record of run top-14 with the tile of record and
+fails with it: setup -452.5 ps at slow, hold -71.2 ps at fast. `make targets` on the routed tile of run tile-5 failed on its SLVT share, and on the Vt-recovered tile of run tile-6 it passes;
 on the placed top of run top-6 every target it can judge there passes (the
 latency targets need a bench report).
 
@@ -137,7 +161,7 @@ and the lock, design and bench checks of the tile, the schedule test, the
 four-state reset run, the tile's flow through placement (without timing-driven
 placement or setup repair) with its floorplan check and placed views, and
 `signoff run --early` on the placed tile and on the top's netlist. In a fresh
-clone of commit 1c36f65 with an empty `HOME` all six steps passed in 7 min 52 s.
+clone of commit 1266dda with an empty `HOME` all six steps passed in 9 min 49 s.
 
 The stages rerun on changed content, and the top's default tile views are
 targets of the tile's flow, so a top run on a machine whose tile was built
@@ -146,6 +170,7 @@ tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
 `TILE_LIB_FAST=`), as runs top-6 and top-7 did.
 
 `make signoff` has been written but not yet run end to end, since the top has
-not been routed clean.
+not been routed clean; the top's sign-off runs of run top-14 were made by hand
+(`signoff run signoff/floating_ffe.toml -D top=build/top14`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
