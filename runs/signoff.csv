@@ -40,7 +40,7 @@ floating_ffe,exceptions,17
 floating_ffe,hold_slack_ns,-0.03483
 floating_ffe,max_delays_ns,0.903
 floating_ffe,period_ns,0.903
-floating_ffe,power_mw,218.555
+floating_ffe,power_mw,462.65
 floating_ffe,setup_slack_ns,-0.463886
 floating_ffe,synth_cells,50790
 floating_ffe,timed_endpoints,48449

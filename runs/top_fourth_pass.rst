@@ -362,3 +362,9 @@ In the order in which they stand in the way:
    branch.
 5. The core reset into the LMS phase registers (-89.4 ps after the tree), and
    the scan ports' budget in functional mode, which the sdc check refuses.
+
+A third full run (``--record``, the same configuration, the tile's report in
+place) ended in SIGNOFF OPEN: 21 checks passed, and mutants, routing, ir, drc,
+lvs, slack, clocks, electrical and sdc are open, each on its row in
+``signoff/pending``. Its figures replaced the second run's in
+``runs/signoff.csv``.

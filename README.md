@@ -54,8 +54,9 @@ the tiles' scan inputs, which the chains rewire; those entries were added. The
 second full run ended in SIGNOFF FAIL with 20 checks passed (crossings,
 structure, equiv and rtl among them). Every failing check but one is open in
 `signoff/pending`. The one, levels, failed because the tile's own sign-off was
-being run again at the same time; run alone on the same files it passes. Its
-open items:
+being run again at the same time. A third full run, with the tile's report in
+place, ended in SIGNOFF OPEN with 21 checks passed and every failure on the
+pending list (its figures are in `runs/signoff.csv`). The open items:
 - setup -463.9 ps at SS (5,670 endpoints) and hold -34.8 ps at FF;
 - port registers up to 115 ps from the mean clock arrival;
 - 1,057 pins over the slew limit;
