@@ -711,11 +711,12 @@ foreach tile $tiles {
         if {[[lindex $path 0] getPlacementStatus] eq "FIRM"} {
             error "[[lindex $path 0] getName] drives more than one tile pin"
         }
-        set width 0
+        # Not named width: the die's width is read again below, by the stage search.
+        set path_width 0
         foreach inst $path {
-            incr width [placed_width $inst]
+            incr path_width [placed_width $inst]
         }
-        set x [expr {($x_edge - $width) / $site * $site}]
+        set x [expr {($x_edge - $path_width) / $site * $site}]
         set y [expr {int([pin_center_y $iterm] / $row_height) * $row_step}]
         for {set step 1} {$y in $used || ![free_slot $y $x $x_edge]} {incr step} {
             set y [expr {$y + ($step % 2 ? $step : -$step) * $row_step}]
