@@ -11,7 +11,9 @@ commit 4e8bbec to placement and commit c1ad2c4 from the clock tree on, and
 top-7 the RTL of commit c1ad2c4 with the flow of 4e8bbec. Run top-1 used the
 RTL and flow of commit fcc84cc. Runs top-8 to top-12 are described in
 ``top_third_pass.rst``, runs top-13 and top-14 in ``top_fourth_pass.rst`` and
-runs top-16 and top-17 in ``top_fifth_pass.rst``, with their commits. The tile-5 and tile-6 rows were
+runs top-16 and top-17 in ``top_fifth_pass.rst``, and top-17's route to the
+layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, with
+their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
 at the fast corner. Figures that rest on the SRAM's typical-only Liberty are
@@ -216,11 +218,31 @@ Records
      - 9,854 (top's own cells)
    * - top-17
      - floating_ffe
-     - detailed route in progress at the time of writing, from top-14's placement (``top_fifth_pass.rst``)
-     - -87.4 (clock tree), -261.4 (global route, before the rebalance and repair)
-     - -1,299 (clock tree), -207,939 (global route, before the rebalance and repair)
-     - -0.4 (clock tree), -39.0 (global route), -24.6 (after the rebalance, before repair), -10.1 (after repair, global route)
+     - routed (13 rounds, violations kept), GDS, sign-off; the top's layout of record (``top_fifth_pass.rst``, ``top_sixth_pass.rst``)
+     - -322.4 (sign-off), -87.4 (clock tree)
+     - -326,431 (extracted), -1,299 (clock tree)
+     - -41.1 (sign-off, FF), -0.4 (clock tree)
      - 4,613
-     - 47,217 after round 0, 3,582 after round 13
-     - 64,164 (top's own after the tree, taps aside)
-     - 9,840 (top's own cells after the tree)
+     - 3,690 after round 12 (router), 3,711 (sign-off); DRC 626 markers in 13 of 16 rules on 256 of 1,280 windows
+     - 65,888 (top's own, taps and fill aside)
+     - 9,999 (top's own cells)
+   * - top-18
+     - floating_ffe
+     - global route, input strip of 8.7 um, rejected (``top_sixth_pass.rst``)
+     - -60.8 (placed), -87.9 (clock tree)
+     - -610.5 (placed), -4,714.5 (clock tree)
+     - +0.4 (clock tree)
+     - 6,555
+     - not run
+     - not counted
+     - not counted
+   * - top-19
+     - floating_ffe
+     - global route, SRAM ties held at their pins, rejected (``top_sixth_pass.rst``)
+     - -121.8 (clock tree)
+     - -12,089 (clock tree)
+     - -2.6 (clock tree)
+     - 5,218
+     - not run
+     - not counted
+     - not counted

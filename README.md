@@ -25,69 +25,46 @@ own configuration and a `[frozen]` table) each end in SIGNOFF PASS with 28
 checks passed. The tile's control mutants still fall under their bar by the
 top's bench alone, which binds at a release.
 
-The top reached its layout and its first full sign-off run this time, in run
-top-14 (RTL of commit 6139d5f; flow of commits ec8515a, ad4f4de and fa2e7c5;
-sign-off configuration of commit 04a81a3). Two causes of the top's
-congestion were found and fixed. The global router halves M6 wherever the
-layer below is blocked, as over the tiles, and the flow now gives that half
-back (`flow/top/capacity.tcl`); and the SRAM block's cells had packed between
-its middle columns, which one fence for the block and the schedulers and a
-routability-driven placement cured. The global route's overflow fell from
-200,882 (top-12) to 75,259 (top-13) and 4,667 (top-14), and top-14 placed at
--46.9 ps at SS with ideal clocks (top-12: -85.6 ps), at 50.6% utilization.
-
-Run top-17 took top-14's placement through a new clock tree and is being
-routed (flow of commits 4b2a02f to ba9db02). The sample and main-path input
-registers now have a tap of their own, 30 ps ahead of the mean; hold repair
-may use the kit's delay cells; and the detailed-route stage balances the tree
-again on the global route's parasitics before its hold repair. After the tree
-setup was -87.4 ps (TNS -1,299 ps, against -108.1 and -20,132 on top-14) with
-3,963 delay cells for hold in place of 8,883 buffers, and the repair before
-the route added 1,233 buffers in place of 5,062. Its detailed route falls in
-every round: 47,217 violations after round 0 and 3,582 after round 13, 95% of
-them in the west end, where it was still running when this was written
-(`runs/top_fifth_pass.rst`). The static drop was traced to the spread from
-the bumps through M8 and M9 over the west end, whose 12 SRAMs draw about
-134 mW from four bumps; no grid tried so far comes near the 1.5% limit.
-
-The figures below are those of top-14, the layout of record.
-
-The detailed router does not converge on top-14: 88,799 violations after its
-first round and 46,852 after its fifth, when it was stopped. After that round
-only 381 of the 31,977 mapped violations lie outside the west end, one of them
-over the tiles: M6 over the tiles routes (review finding 9). Almost all of the
-rest (29,993) lie within 20 um of the west edge, where the 864 sample and
-main-path inputs enter with their registers and the 5,935 hold buffers that the
-tree's repair strung on them. The tree is balanced at SS only, and at FF the
-west end's input registers are clocked 126 ps after the port's reference
-register (18 ps before it at SS), so those inputs need about 130 ps of hold
-delay at FF, which costs them their setup at SS (-108.1 ps after the tree).
-
-The layout of record is the route stopped after its first round (88,799
-violations kept), with fill and GDS. Its first full sign-off run also found the
-top's configuration lacking its clock-domain crossings, its unused APB bits and
-the tiles' scan inputs, which the chains rewire; those entries were added. The
-second full run ended in SIGNOFF FAIL with 20 checks passed (crossings,
-structure, equiv and rtl among them). Every failing check but one is open in
-`signoff/pending`. The one, levels, failed because the tile's own sign-off was
-being run again at the same time. A third full run, with the tile's report in
-place, ended in SIGNOFF OPEN with 21 checks passed and every failure on the
-pending list (its figures are in `runs/signoff.csv`). The open items:
-- setup -463.9 ps at SS (5,670 endpoints) and hold -34.8 ps at FF;
-- port registers up to 115 ps from the mean clock arrival;
-- 1,057 pins over the slew limit;
-- 2,439 shorts in LVS and 22 of 25 DRC rules failing (the router's unresolved
-  violations);
-- a static drop of 47.3% at an SRAM of the west end (not yet traced);
+The top's layout of record is now run top-17 (RTL of commit 6139d5f, the
+placement of run top-14, the clock tree and global route of the flow of
+commits 4b2a02f to 0b7c6a0, and the detailed route of commit 489f296, routed
+in 13 rounds with the router's 3,690 violations kept), with fill, GDS and a
+full sign-off run (`signoff run signoff/floating_ffe.toml -D top=build/top17
+--record -j 8`, figures in `runs/signoff.csv`). That run ended in SIGNOFF FAIL
+only because the pending row for the scan ports' budget had nothing left
+failing under it; the row is gone, and `--only sdc` on the same layout then
+passed. Every other miss is open in `signoff/pending`:
+- setup -322.4 ps at SS on 3,811 endpoints (top-14: -463.9 ps on 5,670), led
+  by the word queues into the rotators in the west end, and hold -41.1 ps at
+  FF on 680 (top-14: -34.8 ps on 417), led by scan-in pins between word-queue
+  slots;
+- 14 clock pins over the 60 ps slew limit at TT; the port registers meet
+  their 45.2 ps window (37.5 ps at SS), for the first time on a routed top;
+- 1,017 pins over the slew limit at SS;
+- 3,711 router violations, 101 LVS shorts (top-14: 2,439) and 13 of 16 DRC
+  rules failing with 626 markers on the deck's 256 windows;
+- a static drop of 46.0% at an SRAM of the west end, traced to the spread
+  from the bumps through M8 and M9 (`runs/top_fifth_pass.rst`);
 - the top's mutant draw (25 of 30).
 
-`runs/top_fourth_pass.rst` and `runs/top_fifth_pass.rst` have the records
-and `runs/README.rst` the commit of every run.
+`make flat-timing` on this layout gives the sign-off's own figures (-322.4 ps
+at slow, -41.1 ps at fast).
+
+Almost all of the router's violations lie in the west end's north-west
+corner, where the strip of input registers and their hold cells (3.8 um
+wide, 81% full) and the top SRAM row's pin-access channels meet the band
+north of the macros. Two floorplan changes aimed at that corner were judged
+at the global route and rejected: a wider strip (top-18) cleared the corner
+but squeezed the west fence to 76% and overflowed beside the last SRAM
+column, and SRAM ties held at their pins (top-19) eased the channels but
+crowded the strip. `runs/top_sixth_pass.rst` has those runs and top-17's
+sign-off; `runs/top_fourth_pass.rst` and `runs/top_fifth_pass.rst` the runs
+before, and `runs/README.rst` the commit of every run.
 
 **RTL freeze** is declared at commit 6139d5f. The tile's sign-off passes on
 that RTL (run tile-5, again after its Vt ECO in run tile-6), the top's bench
-passes against the model (12 of 12 runs), and the top's full sign-off of run
-top-14 passes rtl, equiv, structure and crossings. Every open item of the top
+passes against the model (12 of 12 runs), and the top's full sign-off runs of
+top-14 and top-17 pass rtl, equiv, structure and crossings. Every open item of the top
 is physical (clock tree, route, supply) or the mutant draw's unreachable
 survivors, and none calls for an RTL change. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -102,11 +79,11 @@ reason from a report, a review or a failing test.
 | Mutants, tile | 85% of all, 70% in control | 29 of 30 all; control 15 of 20 with the tile's own bench, 12 of 20 by the top's bench alone | tile sign-off, rebuilt tile-5 | met, open at a release |
 | Tile setup at SS, 5% OCV | 0 ps slack | +4.3 ps (tile-5), +3.0 ps after the Vt ECO (sign-off) | tile-5, tile-6 | met |
 | Tile hold, both modes, every corner | 0 ps | +6.7 ps at both (sign-off, function); shift passes | tile-5, tile-6 | met |
-| Top setup at SS | 0 ps; about -45 ps at placement | -46.9 ps placed; -108.1 ps after the tree (ADC inputs behind their hold strings); -463.9 ps on the layout of record (sign-off, 5,670 endpoints); top-17: -87.4 ps after the new tree | top-14, top-17 | open |
-| Top hold at FF | 0 ps | -0.4 ps after the clock tree and its repair; -34.8 ps on the layout of record (sign-off, 417 endpoints); top-17: -10.1 ps after repair on the global route | top-14, top-17 | open |
+| Top setup at SS | 0 ps; about -45 ps at placement | -46.9 ps placed (top-14); -87.4 ps after the tree; -322.4 ps on the layout of record (sign-off, 3,811 endpoints) | top-17 | open |
+| Top hold at FF | 0 ps | -0.4 ps after the clock tree and its repair; -41.1 ps on the layout of record (sign-off, 680 endpoints) | top-17 | open |
 | Tile DRC, LVS, routing | clean | clean (sign-off `drc`, `lvs`, `routing`) | tile-5, tile-6 | met |
 | Tile static IR drop | at most 1.0% | 0.93% VDD, 0.88% VSS at the top's via-stack points; 0.89% and 0.85% after the Vt ECO | tile-5, tile-6 | met |
-| Top DRC, LVS, IR | clean, 1.5% | router: 88,799 violations kept after one round (46,852 after five in a run stopped as not converging); LVS 2,439 shorts; drop 47.3% at an SRAM; DRC fails 22 of 25 rules on the windows the deck ran on | top-14 | open |
+| Top DRC, LVS, IR | clean, 1.5% | router: 3,690 violations kept after 13 rounds (3,711 as the sign-off counts them); LVS 101 shorts; drop 46.0% at an SRAM; DRC fails 13 of 16 rules (626 markers) on the 256 windows the deck ran on | top-17 | open |
 | Tile utilization | 58% | 58.3% (routed, fill aside) | tile-5 | met |
 | Top utilization | 52% +- 3 | 50.6% placed (with taps and buffers) | top-14 | met at placement |
 | Outline | 5:1, pins on the short edges | 794.0 x 158.76 um, pins west and east | top-14 | met |
@@ -116,10 +93,10 @@ reason from a report, a review or a failing test.
 | SLVT share | at most 32% | tile 1.3% after the Vt recovery ECO (34.8% before), top 11.9% (placed) | tile-6, top-11 | met |
 | RVT share | at least 30% | tile 85.8% (tile-6), top 86.0% (placed) | tile-6, top-11 | met |
 | TT leakage | reported | tile 18.2 uW after the Vt ECO (182.6 before); top 1,635 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-6, top-11 | reported |
-| Port registers' clock arrival | within 5% of the period of the mean | after the tree: west at most 48.8 ps, east 22.3 ps from the mean at SS; on the layout of record 115.2 ps and 114.8 ps (sign-off: 1,388 of 1,415 port registers over) | top-14 | open (own report) |
+| Port registers' clock arrival | within 5% of the period of the mean | sign-off on the layout of record: 37.5 ps at SS, none of 1,394 over; our own report, measured from the mean of all registers, reads the east port registers up to 79.0 ps from it | top-17 | met (sign-off); own report over |
 | M6 usage over the tiles | fits | 1,109 nets on M6 over tile 0 against 2,217 free tracks; the detailed router left 1 violation over all eight tiles after five rounds (317 after three) | top-14 | met |
 
-The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. The sign-off's power check gives the top 462.7 mW on the same workload with its eight tiles, each counted at its own sign-off's power, on the layout of record of run top-14 and with 5 mW for each SRAM as the specification counts (an estimate: the SRAM model is typical only and the route is unfinished). Open items that
+The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. The sign-off's power check gives the top 456.2 mW on the same workload with its eight tiles, each counted at its own sign-off's power, on the layout of record of run top-17 and with 5 mW for each SRAM as the specification counts (an estimate: the SRAM model is typical only and the route is unfinished). Open items that
 the sign-off command counts, and the misses of our own checks, are listed in
 `signoff/pending`.
 
@@ -140,9 +117,10 @@ The scan shift check passed on the routed tile (3 chains of 1,136, 1,136
 and 1,134 flops) and on the placed top of run top-12, whose chains keep to one
 end (12 chains on `clk` of 1,694 to 1,698 flops through the western tiles, 12 of
 1,408 to 1,420 through the eastern ones, and one of 271 on `pclk`). Flat
-timing ran on the layout of record of run top-14 with the tile of record and
-fails with it: setup -463.9 ps at slow and hold -34.8 ps at fast, the
-sign-off's own figures. An earlier version read -71.2 ps of hold, because it
+timing ran on the layout of record of run top-17 with the tile of record and
+fails with it: setup -322.4 ps at slow and hold -41.1 ps at fast, the
+sign-off's own figures (on top-14: -463.9 and -34.8 ps, again equal to the
+sign-off's). An earlier version read -71.2 ps of hold, because it
 took the mean clock arrival over the tiles' flops and the SRAMs as well and so
 counted the port budgets from another register than the sign-off does; it now
 takes each clock's reference pin from the sign-off's timing record of the same
@@ -191,7 +169,7 @@ and the lock, design and bench checks of the tile, the schedule test, the
 four-state reset run, the tile's flow through placement (without timing-driven
 placement or setup repair) with its floorplan check and placed views, and
 `signoff run --early` on the placed tile and on the top's netlist. In a fresh
-clone of commit 4f25bcf with an empty `HOME` all six steps passed in 8 min 22 s.
+clone of commit d1afe62 with an empty `HOME` all six steps passed in 8 min 56 s (the later commits change only records and documents).
 
 The stages rerun on changed content, and the top's default tile views are
 targets of the tile's flow, so a top run on a machine whose tile was built
@@ -200,7 +178,7 @@ tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
 `TILE_LIB_FAST=`), as runs top-6 and top-7 did.
 
 `make signoff` has been written but not yet run end to end, since the top has
-not been routed clean; the top's sign-off runs of run top-14 were made by hand
-(`signoff run signoff/floating_ffe.toml -D top=build/top14`).
+not been routed clean; the top's sign-off runs of runs top-14 and top-17 were
+made by hand (`signoff run signoff/floating_ffe.toml -D top=build/top17`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
