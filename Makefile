@@ -425,16 +425,19 @@ checks: scan-shift-tile scan-shift-top flat-timing targets
 # Release: every level from a clean checkout to GDS, the Vt recovery ECO included,
 # then the sign-off runs and the own checks. The checks judge the product, which is
 # the top with the recovered tile. Every run goes on after a failure, so one pass
-# lists every miss, and the target fails if any did.
+# lists every miss, and the target fails if any did. The sign-off runs use THREADS
+# cores, as the stages do. A top whose route is not yet clean reaches the sign-off
+# only with ROUTE_VIOLATIONS_ALLOWED=1 (and DETAIL_ROUTE_ITERATIONS=N to bound the
+# router) on the command line, which the sub-makes inherit.
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) tile-handoff tile-vt-handoff top-handoff
 	status=0; \
-	signoff run signoff/farrow_tile.toml --out $(TILE_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/farrow_tile_vt.toml --out build/signoff/farrow_tile_vt || status=1; \
-	signoff run signoff/floating_ffe.toml --out $(TOP_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/floating_ffe.toml -D tile=$(TILE_VT) --out build/signoff/floating_ffe_vt || status=1; \
+	signoff run -j $(THREADS) signoff/farrow_tile.toml --out $(TILE_SIGNOFF_OUT) || status=1; \
+	signoff run -j $(THREADS) signoff/farrow_tile_vt.toml --out build/signoff/farrow_tile_vt || status=1; \
+	signoff run -j $(THREADS) signoff/floating_ffe.toml --out $(TOP_SIGNOFF_OUT) || status=1; \
+	signoff run -j $(THREADS) signoff/floating_ffe.toml -D tile=$(TILE_VT) --out build/signoff/floating_ffe_vt || status=1; \
 	$(MAKE) --no-print-directory CHECK_TILE_ODB=$(TILE_VT)/final.odb CHECK_TOP_ODB=$(TOP)/final.odb \
 		TILE_SIGNOFF_OUT=build/signoff/farrow_tile_vt TOP_SIGNOFF_OUT=build/signoff/floating_ffe_vt \
 		checks || status=1; \
