@@ -441,9 +441,19 @@ foreach tile $tiles {
 # so every macro is mirrored to face the logic in the east, and each column keeps a
 # pin-access channel in front of its pins. Heights are on a 2.16 um grid from the
 # tiles' origin, where the rows and the M4 tracks of the macro's pins both fall.
+# Each row is moved onto that grid toward the middle of the core, so that the bands
+# along the north and south edges keep at least their share. Rounded to the nearest
+# step, the north band was 1.6 um narrower than the south one, and nearly all of the
+# route's violations of run top-17 stood at its west end.
 # Each pin-access channel is centred on a pair of the M5 supply straps (which come
 # 18 to a tile pitch, from the middle of every channel between tiles), so its rows
-# have a supply. Columns stand three strap pitches apart.
+# have a supply. Columns stand three strap pitches apart. The north row stands one
+# strap pitch further east, which widens the input registers' strip beside it from
+# 3.8 to 8.7 um. In run top-17 the strip beside that row held the input chains of
+# the north ports pushed up and down by the legalizer, and their wires met the
+# north band's at the strip's north end, where most of the route's violations
+# stood. A wider strip along the whole edge (run top-18) cleared that corner but
+# took the width from the fence west of tile 0.
 set strap_middle [expr {$west_width + $tile_width + $channel_width / 2}]
 set sram_rows [expr {12 / $sram_columns}]
 set sram_band [expr {$core_height / $sram_rows}]
@@ -456,9 +466,21 @@ foreach sram $srams {
     set column [expr {$slot % $sram_columns}]
     set pin_channel [expr {$edge_register_strip + $column * $column_pitch + $sram_width + $sram_pin_channel / 2}]
     set pin_channel [expr {$strap_middle + round(($pin_channel - $strap_middle) / $m5_pitch) * $m5_pitch}]
+    if {$row >= $sram_rows - $wide_strip_rows} {
+        set pin_channel [expr {$pin_channel + $m5_pitch}]
+    }
     set x [snap [expr {$pin_channel - $sram_pin_channel / 2 - $sram_width}] 0.054]
     set y [expr {$row_height + $row * $sram_band + ($sram_band - $sram_height) / 2}]
-    set y [expr {$tile_y + [snap [expr {$y - $tile_y}] 2.16]}]
+    set offset [expr {($y - $tile_y) / 2.16}]
+    set centre [expr {$y + $sram_height / 2 - $row_height - $core_height / 2}]
+    if {abs($centre) < 0.01} {
+        set offset [expr {round($offset)}]
+    } elseif {$centre < 0} {
+        set offset [expr {ceil($offset)}]
+    } else {
+        set offset [expr {floor($offset)}]
+    }
+    set y [expr {$tile_y + $offset * 2.16}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY -exact
 }
 
@@ -488,27 +510,50 @@ set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set last_column 0
 set sram_end 0
+set north_end 0
+set north_low [$core yMax]
+set north_high [$core yMin]
 foreach sram $srams {
-    set last_column [expr {max($last_column, [[$sram getBBox] xMin] - round($macro_halo * $dbu))}]
-    set sram_end [expr {max($sram_end, [[$sram getBBox] xMax] + round(($macro_halo + $sram_pin_channel) * $dbu))}]
+    set box [$sram getBBox]
+    set end [expr {[$box xMax] + round(($macro_halo + $sram_pin_channel) * $dbu)}]
+    if {$wide_strip_rows > 0 && [$box yMin] >= $core_middle + round($sram_height * $dbu / 2)} {
+        set north_end [expr {max($north_end, $end)}]
+        set north_low [expr {min($north_low, [$box yMin] - round($macro_halo * $dbu))}]
+        set north_high [expr {max($north_high, [$box yMax] + round($macro_halo * $dbu))}]
+        continue
+    }
+    set last_column [expr {max($last_column, [$box xMin] - round($macro_halo * $dbu))}]
+    set sram_end [expr {max($sram_end, $end)}]
 }
 set last_keepout 0.0
 foreach sram $srams {
-    if {[[$sram getBBox] xMin] >= $last_column} {
+    if {[[$sram getBBox] xMin] >= $last_column && [[$sram getBBox] yMax] < $north_low} {
         set last_keepout [expr {$last_keepout + ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
     }
 }
 set scheduler_width [expr {([dict get $unit_area scheduler] / $scheduler_utilization + $last_keepout) / $core_height}]
 set scheduler_end [expr {max($sram_end, $last_column + round($scheduler_width * $dbu))}]
+# Where the north row stands further east, the block's fence takes the row's last
+# channel out of the west fence.
+set west_edge [expr {round($west_width * $dbu)}]
+set block_boxes [list [list 0 [$core yMin] $scheduler_end [$core yMax]]]
+set west_boxes [list [list [expr {max($scheduler_end, $north_end)}] [$core yMin] $west_edge [$core yMax]]]
+if {$north_end > $scheduler_end} {
+    lappend block_boxes [list $scheduler_end $north_low $north_end $north_high]
+    lappend west_boxes [list $scheduler_end [$core yMin] $north_end $north_low] \
+        [list $scheduler_end $north_high $north_end [$core yMax]]
+}
 set fences [dict create \
-    block [list 0 [$core yMin] $scheduler_end [$core yMax]] \
-    west [list $scheduler_end [$core yMin] [expr {round($west_width * $dbu)}] [$core yMax]] \
-    east [list [expr {round(($width - $east_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]]
-dict for {name box} $fences {
+    block $block_boxes \
+    west $west_boxes \
+    east [list [list [expr {round(($width - $east_width) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]]]
+dict for {name boxes} $fences {
     set fence [odb::dbRegion_create $block ${name}_region]
-    odb::dbBox_create $fence {*}$box
+    foreach box $boxes {
+        odb::dbBox_create $fence {*}$box
+    }
     $fence setRegionType INCLUSIVE
-    dict set fences $name [list $box [odb::dbGroup_create $fence ${name}_cells]]
+    dict set fences $name [list [lindex $boxes 0] [odb::dbGroup_create $fence ${name}_cells] $boxes]
 }
 proc fence_of {found} {
     return [expr {$found eq "scheduler" ? "block" : $found}]
@@ -550,9 +595,11 @@ foreach inst [$block getInsts] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             dict for {name fence} $fences {
-                lassign [lindex $fence 0] x0 y0 x1 y1
-                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                    [lindex $fence 1] addInst $inst
+                foreach box [lindex $fence 2] {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                        [lindex $fence 1] addInst $inst
+                    }
                 }
             }
         }
@@ -622,6 +669,48 @@ proc pin_center_y {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [microns $y]
 }
+
+# SRAM write masks
+# Every write-mask pin is tied high, and the separated ties (64 a macro, their pins
+# 0.096 um apart) crowded the ends of the pin-access channels. Eight neighbouring
+# pins share one tie.
+set mask_group 8
+set merged 0
+foreach sram $srams {
+    set mask_pins {}
+    foreach iterm [$sram getITerms] {
+        if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+            lappend mask_pins [list [pin_center_y $iterm] $iterm]
+        }
+    }
+    set mask_pins [lsort -real -index 0 $mask_pins]
+    for {set first 0} {$first < [llength $mask_pins]} {incr first $mask_group} {
+        set shared ""
+        foreach entry [lrange $mask_pins $first [expr {$first + $mask_group - 1}]] {
+            set iterm [lindex $entry 1]
+            set net [$iterm getNet]
+            set tie ""
+            foreach other [$net getITerms] {
+                if {[string match TIEHI* [[[$other getInst] getMaster] getName]]} {
+                    set tie [$other getInst]
+                }
+            }
+            if {$tie eq "" || [$net getITermCount] != 2} {
+                error "[$sram getName]/[[$iterm getMTerm] getName] is not on a tie of its own"
+            }
+            if {$shared eq ""} {
+                set shared $net
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $shared
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr merged
+        }
+    }
+}
+puts "Write-mask ties merged: $merged removed, a tie to every $mask_group pins"
 
 # The cells from the transport register to the pin, register first
 proc transport_path {net} {
