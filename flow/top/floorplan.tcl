@@ -447,13 +447,10 @@ foreach tile $tiles {
 # route's violations of run top-17 stood at its west end.
 # Each pin-access channel is centred on a pair of the M5 supply straps (which come
 # 18 to a tile pitch, from the middle of every channel between tiles), so its rows
-# have a supply. Columns stand three strap pitches apart. The north row stands one
-# strap pitch further east, which widens the input registers' strip beside it from
-# 3.8 to 8.7 um. In run top-17 the strip beside that row held the input chains of
-# the north ports pushed up and down by the legalizer, and their wires met the
-# north band's at the strip's north end, where most of the route's violations
-# stood. A wider strip along the whole edge (run top-18) cleared that corner but
-# took the width from the fence west of tile 0.
+# have a supply. Columns stand three strap pitches apart. The northmost rows
+# (wide_strip_rows) may stand one strap pitch further east, which widens the input
+# registers' strip beside them from 3.8 to 8.3 um, with their last channel in the
+# block's fence.
 set strap_middle [expr {$west_width + $tile_width + $channel_width / 2}]
 set sram_rows [expr {12 / $sram_columns}]
 set sram_band [expr {$core_height / $sram_rows}]
