@@ -12,7 +12,9 @@ top-7 the RTL of commit c1ad2c4 with the flow of 4e8bbec. Run top-1 used the
 RTL and flow of commit fcc84cc. Runs top-8 to top-12 are described in
 ``top_third_pass.rst``, runs top-13 and top-14 in ``top_fourth_pass.rst`` and
 runs top-16 and top-17 in ``top_fifth_pass.rst``, and top-17's route to the
-layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, with
+layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, and
+the release run release-1 (``make signoff`` in a clean clone of commit
+598ca16) and runs top-20 to top-25 in ``top_seventh_pass.rst``, with
 their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
@@ -243,6 +245,76 @@ Records
      - -12,089 (clock tree)
      - -2.6 (clock tree)
      - 5,218
+     - not run
+     - not counted
+     - not counted
+   * - release-1
+     - floating_ffe
+     - ``make signoff`` from a clean clone of 598ca16: tile and Vt ECO equal to tile-5 and tile-6; top through the global route here, route and sign-off in ``top_seventh_pass.rst``
+     - -37.5 (placed), -101.0 (clock tree), -346.6 (global route)
+     - -603 (placed), -14,726 (clock tree)
+     - +1.1 (clock tree), -31.8 (global route)
+     - 8,182
+     - 14,373 after round 8 (router, still running)
+     - 58,884 (placed, taps aside)
+     - 9,122 (placed)
+   * - top-20
+     - floating_ffe
+     - global route; SRAM rows toward the middle, one write-mask tie to eight pins; in the flow from commit b37ff8d
+     - -29.3 (placed), -49.3 (clock tree), -140.6 (global route)
+     - -741 (placed), -1,999 (clock tree)
+     - -1.0 (clock tree), -45.7 (global route)
+     - 4,102
+     - not run
+     - 58,101 (placed, taps aside)
+     - 9,077 (placed)
+   * - top-21
+     - floating_ffe
+     - global route; top-20 with the north row one strap pitch east, rejected
+     - -63.5 (placed), -78.8 (clock tree), -187.3 (global route)
+     - -733 (placed), -2,747 (clock tree)
+     - +1.6 (clock tree), -64.0 (global route)
+     - 5,824
+     - not run
+     - 58,138 (placed, taps aside)
+     - 9,083 (placed)
+   * - top-22
+     - floating_ffe
+     - global route; SRAMs in three columns of four rows, rejected
+     - -44.7 (placed), -79.2 (clock tree), -157.6 (global route)
+     - -655 (placed), -7,250 (clock tree)
+     - -0.7 (clock tree), -41.7 (global route)
+     - 9,951
+     - not run
+     - 58,549 (placed, taps aside)
+     - 9,117 (placed)
+   * - top-23
+     - floating_ffe
+     - global route; top-21 with one fence over the west end, rejected
+     - -33.8 (placed), -211.8 (clock tree), -440.6 (global route)
+     - -972 (placed), -48,676 (clock tree)
+     - +1.9 (clock tree), -39.8 (global route)
+     - 29,272
+     - not run
+     - 58,225 (placed, taps aside)
+     - 9,070 (placed)
+   * - top-24
+     - floating_ffe
+     - global route on top-17's tree with the main-path delay cells at their registers, rejected
+     - -226.6 (global route)
+     - -242,906 (global route)
+     - -64.5 (global route)
+     - 4,595
+     - not run
+     - not counted
+     - not counted
+   * - top-25
+     - floating_ffe
+     - global route; top-20 with the north row 2.16 um further south, rejected
+     - -50.1 (placed), -98.9 (clock tree), -192.4 (global route)
+     - -689 (placed), -12,208 (clock tree)
+     - -6.8 (clock tree), -21.8 (global route)
+     - 6,065
      - not run
      - not counted
      - not counted
