@@ -61,6 +61,17 @@ crowded the strip. `runs/top_sixth_pass.rst` has those runs and top-17's
 sign-off; `runs/top_fourth_pass.rst` and `runs/top_fifth_pass.rst` the runs
 before, and `runs/README.rst` the commit of every run.
 
+Six more changes were judged at the global route after the clock tree from
+fresh placements (`runs/top_seventh_pass.rst`). The flow now snaps the SRAM
+rows toward the core's middle and ties eight write-mask pins to one tie cell
+(run top-20, commit b37ff8d): 4,102 edges of overflow and setup -140.6 ps at
+the global route, against 8,182 and -346.6 ps for the flow of commit 598ca16
+from its own placement (run release-1). That floorplan has not been routed
+in detail yet, and 1,058 edges of its overflow still lie in the north-west
+corner. Moving the north SRAM row east, three columns of four rows, a single
+fence over the west end, a wider north band and moving the main-path delay
+cells out of the strip were all rejected.
+
 **RTL freeze** is declared at commit 6139d5f. The tile's sign-off passes on
 that RTL (run tile-5, again after its Vt ECO in run tile-6), the top's bench
 passes against the model (12 of 12 runs), and the top's full sign-off runs of
@@ -177,8 +188,14 @@ with other scripts can start the tile's stages again. Name copies of the
 tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
 `TILE_LIB_FAST=`), as runs top-6 and top-7 did.
 
-`make signoff` has been written but not yet run end to end, since the top has
-not been routed clean; the top's sign-off runs of runs top-14 and top-17 were
-made by hand (`signoff run signoff/floating_ffe.toml -D top=build/top17`).
+`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12`
+was started in a fresh clone of commit 598ca16 (run release-1). It rebuilt the
+tile and its Vt recovery ECO with the same netlists and views as the tile of
+record in 66 minutes, and the top from synthesis through placement, clock
+tree and global route. Its top route was still running when these records
+were written (14,373 violations after round 8), so the release target has not
+yet been seen to finish, and its sign-off runs and own checks are still to
+come. The top's sign-off runs of runs top-14 and top-17 were made by hand
+(`signoff run signoff/floating_ffe.toml -D top=build/top17`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
