@@ -255,7 +255,7 @@ Records
      - -603 (placed), -14,726 (clock tree)
      - +1.1 (clock tree), -31.8 (global route)
      - 8,182
-     - 14,373 after round 8 (router, still running)
+     - 13,362 after round 12 (router); extracted setup -343.2, hold -37.3 (stage report)
      - 58,884 (placed, taps aside)
      - 9,122 (placed)
    * - top-20

@@ -30,8 +30,23 @@ than top-17, which had kept top-14's placement:
      south-west corner (x < 40, y < 20 um)    54      1,258
    router violations after round 3     7,925      18,691
 
-The outcome of the route, the sign-off runs and the own checks of release-1
-are recorded with the run's end (see below).
+The detailed-route stage (setup repair, rebalance, hold repair with 5,640
+delay cells, 13 rounds) took 4 h 49 min, with rounds of up to 35 minutes at
+the end, and kept 13,362 violations (top-17: 3,690):
+
+.. code-block:: text
+
+   round        0       1       2       3       4       5       6       7       8       9       10      11      12
+   violations   59,785  29,953  29,964  18,691  16,234  15,512  14,892  14,602  14,373  14,164  13,700  13,617  13,362
+
+On its extracted parasitics the stage reports setup -343.2 ps (TNS -81,599
+ps) at SS and hold -37.3 ps at FF. The rebalance on the global route pushed
+the gated branches to between 774 and 1,236 ps in its fourth round, against a
+target of 836.7 ps, and its second round had a negative padding stage
+(-31.4 ps). That is a weakness of flow/top/clock_balance.tcl, not yet traced.
+The fill, GDS, views and sign-off runs of release-1 followed. They had not
+finished when this record was written, so ``make signoff`` has still not been
+seen to end.
 
 Changes judged at the global route
 ----------------------------------

@@ -192,10 +192,10 @@ tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
 was started in a fresh clone of commit 598ca16 (run release-1). It rebuilt the
 tile and its Vt recovery ECO with the same netlists and views as the tile of
 record in 66 minutes, and the top from synthesis through placement, clock
-tree and global route. Its top route was still running when these records
-were written (14,373 violations after round 8), so the release target has not
-yet been seen to finish, and its sign-off runs and own checks are still to
-come. The top's sign-off runs of runs top-14 and top-17 were made by hand
+tree and global route. Its top route kept 13,362 violations after 13 rounds
+(4 h 49 min), and its fill, GDS and sign-off runs were still running when
+these records were written, so the release target has not yet been seen to
+finish. The top's sign-off runs of runs top-14 and top-17 were made by hand
 (`signoff run signoff/floating_ffe.toml -D top=build/top17`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
