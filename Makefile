@@ -247,10 +247,11 @@ top-check-selftest: $(TOP)/placed.odb
 
 # Back end: clock tree from the placed top, then detailed route from the global route,
 # fill and the final database
-.PHONY: top-cts top-detail-route top-final top-gds top-views top-handoff
+.PHONY: top-cts top-detail-route top-eco top-final top-gds top-views top-handoff
 
 top-cts: $(TOP)/cts.odb
 top-detail-route: $(TOP)/routed.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -269,7 +270,8 @@ $(eval $(call top_backend_stage,global_route,cts.odb,global_route.odb,-gui))
 # pass that must reach the layout and the sign-off, and DETAIL_ROUTE_ITERATIONS=N
 # stops the router after N rounds (flow/top/detail_route.tcl).
 $(eval $(call top_backend_stage,detail_route,global_route.odb,routed.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS)))
-$(eval $(call top_backend_stage,finish,routed.odb,final.odb))
+$(eval $(call top_backend_stage,eco,routed.odb,eco.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS)))
+$(eval $(call top_backend_stage,finish,eco.odb,final.odb))
 
 TOP_CORNERS := slow typical fast
 TOP_FINAL := $(TOP)/final.def $(TOP)/final.v $(TOP)/final_pg.v $(TOP)/final.sdc \

@@ -5,7 +5,7 @@ source flow/common/asap7.tcl
 source flow/top/views.tcl
 source flow/top/backend.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 read_top_liberty
 read_top_constraints
 file mkdir $report_dir

@@ -163,7 +163,7 @@ Python 3.
 | `make tile-place`, `make tile-handoff` | tile flow through detailed placement; through routing, ECO, GDS and views |
 | `make top-place`, `make top-cts`, `make top-grt` | top flow through placement, clock tree, global route |
 | `make top-route-probe` | global route of the placed top: M6 crossings per tile, overflow by region, M6 congestion map |
-| `make top-detail-route`, `make top-handoff` | top through detailed route; through fill, GDS and views (`ROUTE_VIOLATIONS_ALLOWED=1` keeps a route with violations, for a first pass) |
+| `make top-detail-route`, `make top-eco`, `make top-handoff` | top through detailed route; through its timing ECO on the routed database; through fill, GDS and views (`ROUTE_VIOLATIONS_ALLOWED=1` keeps a route with violations, for a first pass) |
 | `make signoff` | every level from a clean checkout to GDS, the Vt recovery ECO included, then the sign-off runs and our own checks |
 | `make tile-placed-views` | the placed tile's views, with an ideal clock, for a top started early |
 | `make checks` | scan shift, flat timing and targets on the routed levels |
