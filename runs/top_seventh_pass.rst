@@ -44,9 +44,38 @@ ps) at SS and hold -37.3 ps at FF. The rebalance on the global route pushed
 the gated branches to between 774 and 1,236 ps in its fourth round, against a
 target of 836.7 ps, and its second round had a negative padding stage
 (-31.4 ps). That is a weakness of flow/top/clock_balance.tcl, not yet traced.
-The fill, GDS, views and sign-off runs of release-1 followed. They had not
-finished when this record was written, so ``make signoff`` has still not been
-seen to end.
+The fill, GDS, views and sign-off runs of release-1 followed. In the clone,
+``signoff run signoff/farrow_tile.toml`` ended in SIGNOFF PASS with 27 checks
+passed and ``signoff/farrow_tile_vt.toml`` in SIGNOFF PASS with 28. The lock
+check was not applicable there, since the clone has no lock folder beside it.
+The top's two sign-off runs and our own checks had not finished when this
+record was written, so ``make signoff`` has still not been seen to end.
+
+Top ECO stage
+-------------
+
+The top now has a timing ECO stage on its routed database (``flow/top/eco.tcl``,
+``make top-eco``, commit 59ed108), and finish reads its result. It repairs
+slew, setup (unless ``SKIP_SETUP_REPAIR`` is set), hold in function and hold
+in shift on the routed parasitics. It legalizes with every unchanged cell
+locked, reroutes only the nets whose cells or pins changed, and honours
+``DETAIL_ROUTE_ITERATIONS`` and ``ROUTE_VIOLATIONS_ALLOWED`` as the route stage
+does. It was tried once, on a copy of top-17's routed database with two router
+rounds and setup repair skipped (3 threads, 2 h 24 min):
+
+.. code-block:: text
+
+                          before (top-17)         after repair, before route   after route and extraction
+   setup SS               -322.4 ps, 3,812 fail   -322.4 ps, 3,195 fail        -1,014.2 ps, 4,238 fail
+   hold FF                -41.1 ps, 680 fail      +0.5 ps, 0 fail              -5.7 ps, 2 fail
+   slew misses            1,084                   161                          509
+   router violations      3,690                   -                            37,504
+
+The repairs added 1,253 cells and rerouted 2,636 nets. Two router rounds are
+far too few for a route with 3,690 violations already in it, and the detoured
+nets cost the setup figure, so this trial shows only that the stage runs
+through. Not run: ``make top-eco`` itself, finish and sign-off on its result,
+setup repair in the stage, and a route with enough rounds.
 
 Changes judged at the global route
 ----------------------------------

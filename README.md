@@ -193,9 +193,12 @@ was started in a fresh clone of commit 598ca16 (run release-1). It rebuilt the
 tile and its Vt recovery ECO with the same netlists and views as the tile of
 record in 66 minutes, and the top from synthesis through placement, clock
 tree and global route. Its top route kept 13,362 violations after 13 rounds
-(4 h 49 min), and its fill, GDS and sign-off runs were still running when
-these records were written, so the release target has not yet been seen to
-finish. The top's sign-off runs of runs top-14 and top-17 were made by hand
+(4 h 49 min). Both tile sign-off runs of the release ended in SIGNOFF PASS
+there, and its top sign-off runs and own checks were still running when these
+records were written, so the release target has not yet been seen to finish.
+The top's timing ECO stage (`make top-eco`) has run once, on a copy of
+top-17's route with two router rounds, and is described with its figures in
+`runs/top_seventh_pass.rst`. The top's sign-off runs of runs top-14 and top-17 were made by hand
 (`signoff run signoff/floating_ffe.toml -D top=build/top17`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
