@@ -256,7 +256,7 @@ top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
 define top_backend_stage
-$(TOP)/$(1).sum: $(TOP)/$(2) $(TOP_COMMON) flow/top/backend.tcl flow/top/clock_balance.tcl flow/top/$(1).tcl FORCE
+$(TOP)/$(1).sum: $(TOP)/$(2) $(TOP_COMMON) flow/top/backend.tcl flow/top/clock_balance.tcl flow/top/$(1).tcl $(6) FORCE
 	$$(call stamp,$(OPENROAD) $(THREADS) $(SKIP_SETUP_REPAIR) $(5))
 
 $(TOP)/$(3): $(TOP)/$(1).sum
@@ -270,7 +270,7 @@ $(eval $(call top_backend_stage,global_route,cts.odb,global_route.odb,-gui))
 # pass that must reach the layout and the sign-off, and DETAIL_ROUTE_ITERATIONS=N
 # stops the router after N rounds (flow/top/detail_route.tcl).
 $(eval $(call top_backend_stage,detail_route,global_route.odb,routed.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS)))
-$(eval $(call top_backend_stage,eco,routed.odb,eco.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS)))
+$(eval $(call top_backend_stage,eco,routed.odb,eco.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS),flow/top/shift.sdc))
 $(eval $(call top_backend_stage,finish,eco.odb,final.odb))
 
 TOP_CORNERS := slow typical fast

@@ -412,6 +412,38 @@ proc sram_hold_summary {} {
     return $lines
 }
 
+# Signal nets of more than one pin that have no wires
+proc unrouted_nets {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
+}
+
+# A route with violations is kept apart, so that make does not take it for done,
+# unless the run is a first pass that must reach the layout and the sign-off with
+# every miss in view (ROUTE_VIOLATIONS_ALLOWED=1 on make's command line).
+proc route_allowed {} {
+    return [expr {[info exists ::env(ROUTE_VIOLATIONS_ALLOWED)] && $::env(ROUTE_VIOLATIONS_ALLOWED) eq "1"}]
+}
+
+# Extraction drops the router's patches from the session, so it follows the write.
+proc write_extracted {name} {
+    global build_dir platform_dir
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
 # Summary and paths of a stage, in the report folder and the log
 proc write_stage_report {stage {extra {}}} {
     global report_dir

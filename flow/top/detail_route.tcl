@@ -66,33 +66,15 @@ set route_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] ? [list -dro
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_limit
 set markers [drt::detailed_route_num_drvs]
 
-# Every signal net with more than one pin has wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-
-# A route with violations is kept apart, so that make does not take it for done,
-# unless the run is a first pass that must reach the layout and the sign-off with
-# every miss in view (ROUTE_VIOLATIONS_ALLOWED=1 on make's command line).
+# Result
+set unrouted [unrouted_nets]
 set dirty [expr {$markers > 0 || [llength $unrouted]}]
-set allowed [expr {[info exists ::env(ROUTE_VIOLATIONS_ALLOWED)] && $::env(ROUTE_VIOLATIONS_ALLOWED) eq "1"}]
+set allowed [route_allowed]
 set routed [expr {$dirty && !$allowed ? "routed_with_violations" : "routed"}]
 write_db $build_dir/$routed.odb
 
 # Timing on extracted parasitics
-# Extraction drops the router's patches from the session, so it follows the write.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$routed.spef
-}
+write_extracted $routed
 write_stage_report detail_route [concat \
     [list "Router violations $markers, unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"] \
     [list "Kept as routed despite violations: [expr {$dirty ? "yes" : "no"}]"] \

@@ -313,34 +313,16 @@ while {[catch {tee -variable route_log $route_command} message]} {
 unset route_log
 set markers [drt::detailed_route_num_drvs]
 
-# Every signal net with more than one pin has wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-
-# A route with violations is kept apart, so that make does not take it for done,
-# unless the run is a first pass that must reach the layout and the sign-off with
-# every miss in view (ROUTE_VIOLATIONS_ALLOWED=1 on make's command line).
+# Result
+set unrouted [unrouted_nets]
 set dirty [expr {$markers > 0 || [llength $unrouted]}]
-set allowed [expr {[info exists ::env(ROUTE_VIOLATIONS_ALLOWED)] && $::env(ROUTE_VIOLATIONS_ALLOWED) eq "1"}]
+set allowed [route_allowed]
 set routed [expr {$dirty && !$allowed ? "eco_with_violations" : "eco"}]
 write_db $build_dir/$routed.odb
 
 # Timing on extracted parasitics
-# Extraction drops the router's patches from the session, so it follows the write.
 # The constraints are read again on the new parasitics, as at the start.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$routed.spef
-}
+write_extracted $routed
 read_top_constraints
 write_stage_report eco [concat [violation_summary] \
     [list "Router violations $markers, unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"] \
