@@ -75,9 +75,9 @@ proc hold_cell_summary {} {
 }
 
 # Bumps
-# The chip's bumps over the block: the pitch is two M9 strap pairs, so that every pad
-# lies over a pair, and VDD and VSS alternate, so each rail's nearest bumps are
-# 61 um apart.
+# The chip's bumps over the block: the pitch is eight M9 strap pairs, so that every
+# pad lies over three straps of its net, and VDD and VSS alternate, so each rail's
+# nearest bumps are 61 um apart.
 set bump_pitch 43.2
 set bump_size 16.0
 

@@ -39,17 +39,26 @@ set stack_offset [expr {double([$first yMin]) / $dbu - $row_height + $stack_row_
 # rows run along the tiles: the offset counts from the tiles' south edge as it did
 # from the core's. Cuts between M6 and M7 and between M8 and M9 are spread to the
 # pitch the kit's spacing rules allow.
+# A row's lower strap grows downwards and its upper strap upwards from the
+# m8_strap_width they were drawn at, and the stacks keep that width's seven rows of
+# cuts. Their M6 and M7 pads stay as small as before, and the tiles' feed points
+# stay inside each stack's cuts. With the thin straps of runs up to top-25, most of
+# the static drop at the west end's SRAMs was the spread from the bumps through M8
+# and M9 (runs/top_fifth_pass.rst).
+set stack_cut_rows 7
+set m8_row_offset [expr {$stack_offset + $m8_strap_width - $m8_row_width}]
+set m9_spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing 0.544 \
-    -pitch $stack_row_pitch -offset $stack_offset
-add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing 1.6 \
+add_pdn_stripe -grid top -layer M8 -width $m8_row_width -spacing 0.544 \
+    -pitch $stack_row_pitch -offset $m8_row_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_spacing \
     -pitch $m9_strap_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
@@ -57,7 +66,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # rows are the feed points that the tile's own drop analysis assumes.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master \
     -halo [list $macro_halo 0 $macro_halo 0]
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows
 
 # SRAMs
 # The macro's supply pins run east to west on M4 and meet the M5 straps above it.

@@ -75,8 +75,11 @@ set m5_straps_per_tile_period 18
 set stack_row_pitch 28.0
 set stack_row_offset 7.0
 set m8_strap_width 0.544
-set m9_strap_width 1.6
-set m9_strap_pitch 21.6
+# M8 and M9 carry no signals, so their straps are as wide as the spacing rules let a
+# row keep its 0.544 um gap (under 1.0 um wide) and M9 keep 1.0 um between straps.
+set m8_row_width 0.99
+set m9_strap_width 1.7
+set m9_strap_pitch 5.4
 
 # Scan
 set scan_chain_count 25
