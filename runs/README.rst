@@ -14,7 +14,8 @@ RTL and flow of commit fcc84cc. Runs top-8 to top-12 are described in
 runs top-16 and top-17 in ``top_fifth_pass.rst``, and top-17's route to the
 layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, and
 the release run release-1 (``make signoff`` in a clean clone of commit
-598ca16) and runs top-20 to top-25 in ``top_seventh_pass.rst``, with
+598ca16) and runs top-20 to top-25 in ``top_seventh_pass.rst``, the end of
+release-1 and runs top-26 and top-27 in ``top_eighth_pass.rst``, with
 their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
@@ -318,3 +319,23 @@ Records
      - not run
      - not counted
      - not counted
+   * - top-26
+     - floating_ffe
+     - global route; top-20 with the schedulers and their read-address logic in a fence between the middle and north SRAM rows, rejected
+     - -86.3 (placed), -100.6 (clock tree), -478.0 (global route)
+     - -1,434 (placed), -23,112 (clock tree)
+     - +1.6 (clock tree), -87.1 (global route)
+     - 110,985
+     - not run
+     - 58,211 (placed, taps aside)
+     - 9,059 (placed)
+   * - top-27
+     - floating_ffe
+     - global route; flow of commit e4c4b27 (wide M8 and M9 mesh)
+     - -35.8 (placed), -81.5 (clock tree), -216.2 (global route)
+     - -685 (placed), -15,173 (clock tree)
+     - +0.5 (clock tree), -35.4 (global route)
+     - 5,329
+     - not run
+     - 58,187 (placed, taps aside)
+     - 9,084 (placed)

@@ -54,3 +54,10 @@ A strip at 52% needs the bands narrower or gone, which would move the stage
 registers into the channels and the ends, or a taller and narrower tile (about
 81.9 x 154.7 um for bands of one row). Neither has been tried. The outline is
 not yet in the locked limits.
+
+The outline has stayed the same since. On the layout of record (run
+release-1), ``make targets`` counts 13,267 um2 of the top's cells in the
+24,307 um2 of core outside the tiles, 54.6%, within the specification's
+52% +- 3. The cells grew from the 10,053 um2 above by the port and repair
+buffers, the hold cells, the clock tree and the taps. The tile stands at 58.3%
+(7,282 um2 in 12,491 um2).

@@ -32,16 +32,16 @@ farrow_tile_vt,wire_length_um,196425
 floating_ffe,bench_samples_per_cycle,48
 floating_ffe,bench_workload_from_ns,78.658
 floating_ffe,bench_workload_to_ns,3613
-floating_ffe,cell_area_um2,9999.49
+floating_ffe,cell_area_um2,10063.1
 floating_ffe,core_area_um2,125629
 floating_ffe,die_area_um2,126058
 floating_ffe,excepted_endpoints,11096
 floating_ffe,exceptions,19
-floating_ffe,hold_slack_ns,-0.041095
+floating_ffe,hold_slack_ns,-0.037251
 floating_ffe,max_delays_ns,0.903
 floating_ffe,period_ns,0.903
-floating_ffe,power_mw,456.229
-floating_ffe,setup_slack_ns,-0.322393
+floating_ffe,power_mw,458.65
+floating_ffe,setup_slack_ns,-0.343156
 floating_ffe,synth_cells,50790
 floating_ffe,timed_endpoints,38013
-floating_ffe,wire_length_um,1.59264e+06
+floating_ffe,wire_length_um,1.6227e+06

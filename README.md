@@ -25,60 +25,62 @@ own configuration and a `[frozen]` table) each end in SIGNOFF PASS with 28
 checks passed. The tile's control mutants still fall under their bar by the
 top's bench alone, which binds at a release.
 
-The top's layout of record is now run top-17 (RTL of commit 6139d5f, the
-placement of run top-14, the clock tree and global route of the flow of
-commits 4b2a02f to 0b7c6a0, and the detailed route of commit 489f296, routed
-in 13 rounds with the router's 3,690 violations kept), with fill, GDS and a
-full sign-off run (`signoff run signoff/floating_ffe.toml -D top=build/top17
---record -j 8`, figures in `runs/signoff.csv`). That run ended in SIGNOFF FAIL
-only because the pending row for the scan ports' budget had nothing left
-failing under it; the row is gone, and `--only sdc` on the same layout then
-passed. Every other miss is open in `signoff/pending`:
-- setup -322.4 ps at SS on 3,811 endpoints (top-14: -463.9 ps on 5,670), led
-  by the word queues into the rotators in the west end, and hold -41.1 ps at
-  FF on 680 (top-14: -34.8 ps on 417), led by scan-in pins between word-queue
-  slots;
-- 14 clock pins over the 60 ps slew limit at TT; the port registers meet
-  their 45.2 ps window (37.5 ps at SS), for the first time on a routed top;
-- 1,017 pins over the slew limit at SS;
-- 3,711 router violations, 101 LVS shorts (top-14: 2,439) and 13 of 16 DRC
-  rules failing with 626 markers on the deck's 256 windows;
-- a static drop of 46.0% at an SRAM of the west end, traced to the spread
+The top's layout of record is run release-1: `make signoff THREADS=8
+ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of
+commit 598ca16, which built every level from synthesis to GDS, routed the top
+in 13 rounds with the router's 13,362 violations kept, and ran the four
+sign-off runs and our own checks (`runs/top_seventh_pass.rst`,
+`runs/top_eighth_pass.rst`). Its figures are in `runs/signoff.csv`, from
+`signoff run signoff/floating_ffe.toml --record` on the same layout. Run
+top-17, the layout of record before it, had better routing figures (3,711
+router violations, 101 LVS shorts, setup -322.4 ps), but it was built from
+top-14's placement by the scripts of several commits, so no single command
+rebuilds it. Every miss of release-1 is open in `signoff/pending`:
+- setup -343.2 ps at SS on 2,109 endpoints, led by the schedulers' read
+  addresses into the SRAMs, and hold -37.3 ps at FF on 133, led by scan-in
+  pins between word-queue slots;
+- 10 clock pins over the 60 ps slew limit at TT; the port registers meet
+  their 45.2 ps window (34.8 ps at SS);
+- 1,304 pins over the slew limit at SS;
+- 13,419 router violations, 171 LVS shorts and 16 of 19 DRC rules failing
+  with 2,027 markers on the deck's 256 windows;
+- a static drop of 46.6% at an SRAM of the west end, traced to the spread
   from the bumps through M8 and M9 (`runs/top_fifth_pass.rst`);
 - the top's mutant draw (25 of 30).
 
-`make flat-timing` on this layout gives the sign-off's own figures (-322.4 ps
-at slow, -41.1 ps at fast).
+Flat timing on this layout with the Vt-recovered tile gives the sign-off's
+own figures (-343.2 ps at slow, -37.3 ps at fast).
 
-Almost all of the router's violations lie in the west end's north-west
-corner, where the strip of input registers and their hold cells (3.8 um
-wide, 81% full) and the top SRAM row's pin-access channels meet the band
-north of the macros. Two floorplan changes aimed at that corner were judged
-at the global route and rejected: a wider strip (top-18) cleared the corner
-but squeezed the west fence to 76% and overflowed beside the last SRAM
-column, and SRAM ties held at their pins (top-19) eased the channels but
-crowded the strip. `runs/top_sixth_pass.rst` has those runs and top-17's
-sign-off; `runs/top_fourth_pass.rst` and `runs/top_fifth_pass.rst` the runs
-before, and `runs/README.rst` the commit of every run.
+Nearly all of the router's violations lie in the west end's corners (10,362
+in the north-west, 2,846 in the south-west), where the strip of input
+registers (3.8 um wide) and the SRAM rows' pin-access channels meet the bands
+beyond the macros. In run top-20 the north-west corner held most of the schedulers'
+logic that forms the SRAMs' read addresses. Nine floorplan changes aimed at the
+corners have been judged at the global route (`runs/top_sixth_pass.rst` to
+`runs/top_eighth_pass.rst`). The flow keeps two of them, SRAM rows snapped
+toward the core's middle and one write-mask tie to eight pins (run top-20),
+and none of them brings the overflow near zero. Global placement's own
+routability mode cannot spread the corner either, since the west end's
+fences stand at 62% and the 52% utilization with the 5:1 outline leaves no
+more room there. `runs/README.rst` has the commit of every run.
 
-Six more changes were judged at the global route after the clock tree from
-fresh placements (`runs/top_seventh_pass.rst`). The flow now snaps the SRAM
-rows toward the core's middle and ties eight write-mask pins to one tie cell
-(run top-20, commit b37ff8d): 4,102 edges of overflow and setup -140.6 ps at
-the global route, against 8,182 and -346.6 ps for the flow of commit 598ca16
-from its own placement (run release-1). That floorplan has not been routed
-in detail yet, and 1,058 edges of its overflow still lie in the north-west
-corner. Moving the north SRAM row east, three columns of four rows, a single
-fence over the west end, a wider north band and moving the main-path delay
-cells out of the strip were all rejected.
+The flow's supply mesh on M8 and M9 is now as wide as the spacing rules allow
+(commit e4c4b27). Our own drop analysis reads 21.3% at the west end's worst
+SRAM with it, against 40.9% with the mesh of release-1, on top-14's placement
+(an estimate). It has been taken through the global route (run top-27) but
+not routed, so neither the sign-off's drop nor the DRC deck has seen it.
 
 **RTL freeze** is declared at commit 6139d5f. The tile's sign-off passes on
 that RTL (run tile-5, again after its Vt ECO in run tile-6), the top's bench
 passes against the model (12 of 12 runs), and the top's full sign-off runs of
-top-14 and top-17 pass rtl, equiv, structure and crossings. Every open item of the top
-is physical (clock tree, route, supply) or the mutant draw's unreachable
-survivors, and none calls for an RTL change. A later RTL change needs a
-reason from a report, a review or a failing test.
+top-14, top-17 and release-1 pass rtl, equiv, structure and crossings. Every
+open item of the top is physical (clock tree, route, supply) or the mutant
+draw's unreachable survivors. One candidate change stands out from the reports:
+a register between the schedulers and the SRAMs' read addresses would let the
+address logic leave the north-west corner, but it moves the fetch schedule by
+a cycle and needs its own review, so the freeze stands until the floorplan is
+shown unable to clear the corner. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -90,24 +92,24 @@ reason from a report, a review or a failing test.
 | Mutants, tile | 85% of all, 70% in control | 29 of 30 all; control 15 of 20 with the tile's own bench, 12 of 20 by the top's bench alone | tile sign-off, rebuilt tile-5 | met, open at a release |
 | Tile setup at SS, 5% OCV | 0 ps slack | +4.3 ps (tile-5), +3.0 ps after the Vt ECO (sign-off) | tile-5, tile-6 | met |
 | Tile hold, both modes, every corner | 0 ps | +6.7 ps at both (sign-off, function); shift passes | tile-5, tile-6 | met |
-| Top setup at SS | 0 ps; about -45 ps at placement | -46.9 ps placed (top-14); -87.4 ps after the tree; -322.4 ps on the layout of record (sign-off, 3,811 endpoints) | top-17 | open |
-| Top hold at FF | 0 ps | -0.4 ps after the clock tree and its repair; -41.1 ps on the layout of record (sign-off, 680 endpoints) | top-17 | open |
+| Top setup at SS | 0 ps; about -45 ps at placement | -37.5 ps placed; -101.0 ps after the tree; -343.2 ps on the layout of record (sign-off, 2,109 endpoints) | release-1 | open |
+| Top hold at FF | 0 ps | +1.1 ps after the clock tree and its repair; -37.3 ps on the layout of record (sign-off, 133 endpoints) | release-1 | open |
 | Tile DRC, LVS, routing | clean | clean (sign-off `drc`, `lvs`, `routing`) | tile-5, tile-6 | met |
 | Tile static IR drop | at most 1.0% | 0.93% VDD, 0.88% VSS at the top's via-stack points; 0.89% and 0.85% after the Vt ECO | tile-5, tile-6 | met |
-| Top DRC, LVS, IR | clean, 1.5% | router: 3,690 violations kept after 13 rounds (3,711 as the sign-off counts them); LVS 101 shorts; drop 46.0% at an SRAM; DRC fails 13 of 16 rules (626 markers) on the 256 windows the deck ran on | top-17 | open |
+| Top DRC, LVS, IR | clean, 1.5% | router: 13,362 violations kept after 13 rounds (13,419 as the sign-off counts them); LVS 171 shorts; drop 46.6% at an SRAM; DRC fails 16 of 19 rules (2,027 markers) on the 256 windows the deck ran on | release-1 | open |
 | Tile utilization | 58% | 58.3% (routed, fill aside) | tile-5 | met |
-| Top utilization | 52% +- 3 | 50.6% placed (with taps and buffers) | top-14 | met at placement |
-| Outline | 5:1, pins on the short edges | 794.0 x 158.76 um, pins west and east | top-14 | met |
-| Channels between tiles | at most 10 um | 3.02 um | top-14 | met |
-| Cells | about 240,000 | about 509,600 (8 x 57,353 + 50,790) | tile-5, top-11 synthesis | open |
-| Top's own cells | at most 1.5 x 32,000 | 50,790 with synthesis buffers | top-14 synthesis | met (sign-off `size` on the layout of record; it leaves buffers aside) |
-| SLVT share | at most 32% | tile 1.3% after the Vt recovery ECO (34.8% before), top 11.9% (placed) | tile-6, top-11 | met |
-| RVT share | at least 30% | tile 85.8% (tile-6), top 86.0% (placed) | tile-6, top-11 | met |
-| TT leakage | reported | tile 18.2 uW after the Vt ECO (182.6 before); top 1,635 uW placed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-6, top-11 | reported |
-| Port registers' clock arrival | within 5% of the period of the mean | sign-off on the layout of record: 37.5 ps at SS, none of 1,394 over; our own report, measured from the mean of all registers, reads the east port registers up to 79.0 ps from it | top-17 | met (sign-off); own report over |
+| Top utilization | 52% +- 3 | 54.6% routed (`make targets`) | release-1 | met |
+| Outline | 5:1, pins on the short edges | 794.0 x 158.76 um, 866 pins west and 665 east | release-1 | met |
+| Channels between tiles | at most 10 um | 3.02 um | release-1 | met |
+| Cells | about 240,000 | 485,639 at all levels (the sign-off's count) | release-1 | open |
+| Top's own cells | at most 1.5 x 32,000 | 50,790 with synthesis buffers | release-1 synthesis | met (sign-off `size` on the layout of record; it leaves buffers aside) |
+| SLVT share | at most 32% | tile 1.3% after the Vt recovery ECO (34.8% before), top 14.1% (routed) | tile-6, release-1 | met |
+| RVT share | at least 30% | tile 85.8% (tile-6), top 83.8% (routed) | tile-6, release-1 | met |
+| TT leakage | reported | tile 18.2 uW after the Vt ECO (182.6 before); top 1,676 uW routed, of which SRAMs 1,547 uW (estimate) | `make targets`, tile-6, release-1 | reported |
+| Port registers' clock arrival | within 5% of the period of the mean | sign-off on the layout of record: 34.8 ps at SS, none of 1,394 over | release-1 | met |
 | M6 usage over the tiles | fits | 1,109 nets on M6 over tile 0 against 2,217 free tracks; the detailed router left 1 violation over all eight tiles after five rounds (317 after three) | top-14 | met |
 
-The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. The sign-off's power check gives the top 456.2 mW on the same workload with its eight tiles, each counted at its own sign-off's power, on the layout of record of run top-17 and with 5 mW for each SRAM as the specification counts (an estimate: the SRAM model is typical only and the route is unfinished). Open items that
+The tile's power at TT on the bench's workload is 30.5 mW, and 28.9 mW after the Vt ECO. The sign-off's power check gives the top 458.6 mW on the same workload with its eight tiles, each counted at its own sign-off's power (445.7 mW with the Vt-recovered tile), on the layout of record of run release-1 and with 5 mW for each SRAM as the specification counts (an estimate: the SRAM model is typical only and the route is unfinished). Open items that
 the sign-off command counts, and the misses of our own checks, are listed in
 `signoff/pending`.
 
@@ -124,20 +126,22 @@ the sign-off command counts, and the misses of our own checks, are listed in
 | Flat timing across the hierarchy (sta, both netlists, each level's SPEF, port budgets counted from the sign-off's reference pins) | `make flat-timing`, `make flat-timing-dry`, `make flat-timing-selftest` | a run without the tile's SPEF; a sign-off record without a reference line; a reference pin that the netlist lacks |
 | Targets that sign-off does not measure (utilization, channels, pin sides, routing layers, latency, Vt shares, TT leakage) | `make targets`, `make targets-selftest` | a tile with every RVT gate turned SLVT |
 
-The scan shift check passed on the routed tile (3 chains of 1,136, 1,136
-and 1,134 flops) and on the placed top of run top-12, whose chains keep to one
-end (12 chains on `clk` of 1,694 to 1,698 flops through the western tiles, 12 of
-1,408 to 1,420 through the eastern ones, and one of 271 on `pclk`). Flat
-timing ran on the layout of record of run top-17 with the tile of record and
-fails with it: setup -322.4 ps at slow and hold -41.1 ps at fast, the
-sign-off's own figures (on top-14: -463.9 and -34.8 ps, again equal to the
-sign-off's). An earlier version read -71.2 ps of hold, because it
+The scan shift check passed in release-1 on the routed, Vt-recovered tile (3
+chains of 1,136, 1,136 and 1,134 flops) and on the routed top, whose chains keep
+to one end (12 chains on `clk` of 1,687 to 1,699 flops through the western
+tiles, 12 of 1,415 to 1,419 through the eastern ones, and one of 271 on `pclk`).
+Flat timing ran there on the layout of record with the Vt-recovered tile and
+fails with it: setup -343.2 ps at slow and hold -37.3 ps at fast, the
+sign-off's own figures (on top-17 with the tile of record: -322.4 and -41.1 ps,
+again equal to the sign-off's). An earlier version read -71.2 ps of hold, because it
 took the mean clock arrival over the tiles' flops and the SRAMs as well and so
 counted the port budgets from another register than the sign-off does; it now
 takes each clock's reference pin from the sign-off's timing record of the same
 run, and reads the parasitics before the constraints. `make targets` on the routed tile of run tile-5 failed on its SLVT share, and on the Vt-recovered tile of run tile-6 it passes;
-on the placed top of run top-6 every target it can judge there passes (the
-latency targets need a bench report).
+on release-1's routed tile and top every target passes, latency included.
+Release-1's own checks stopped at flat timing's failure before they reached
+the targets, which we then ran by hand in its clone; the release target now
+runs every check whatever the others give.
 
 ## Documents
 
@@ -164,6 +168,7 @@ Python 3.
 | `make top-place`, `make top-cts`, `make top-grt` | top flow through placement, clock tree, global route |
 | `make top-route-probe` | global route of the placed top: M6 crossings per tile, overflow by region, M6 congestion map |
 | `make top-detail-route`, `make top-eco`, `make top-handoff` | top through detailed route; through its timing ECO on the routed database; through fill, GDS and views (`ROUTE_VIOLATIONS_ALLOWED=1` keeps a route with violations, for a first pass) |
+| `make product` | the product's folder: the top's database with a GDS that holds the Vt-recovered tile |
 | `make signoff` | every level from a clean checkout to GDS, the Vt recovery ECO included, then the sign-off runs and our own checks |
 | `make tile-placed-views` | the placed tile's views, with an ideal clock, for a top started early |
 | `make checks` | scan shift, flat timing and targets on the routed levels |
@@ -189,16 +194,19 @@ tile's views on the command line (`TILE_LEF=`, `TILE_LIB_SLOW=`,
 `TILE_LIB_FAST=`), as runs top-6 and top-7 did.
 
 `make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12`
-was started in a fresh clone of commit 598ca16 (run release-1). It rebuilt the
-tile and its Vt recovery ECO with the same netlists and views as the tile of
-record in 66 minutes, and the top from synthesis through placement, clock
-tree and global route. Its top route kept 13,362 violations after 13 rounds
-(4 h 49 min). Both tile sign-off runs of the release ended in SIGNOFF PASS
-there, and its top sign-off runs and own checks were still running when these
-records were written, so the release target has not yet been seen to finish.
-The top's timing ECO stage (`make top-eco`) has run once, on a copy of
-top-17's route with two router rounds, and is described with its figures in
-`runs/top_seventh_pass.rst`. The top's sign-off runs of runs top-14 and top-17 were made by hand
-(`signoff run signoff/floating_ffe.toml -D top=build/top17`).
+ran to its end in a fresh clone of commit 598ca16 (run release-1), in two
+parts: a stop of the machine's runs ended its first sign-off runs, and the same command
+started again in the same clone found every stage up to date and ran only the
+sign-off runs and our checks. It rebuilt the tile and its Vt recovery ECO with
+the same netlists and views as the tile of record in 66 minutes, and routed
+the top in 4 h 49 min. Both tile sign-off runs ended in SIGNOFF PASS (27 and
+28 checks passed, the lock check not applicable in a clone). Both top runs
+ended in SIGNOFF FAIL on `record` alone, since `runs/signoff.csv` then held
+top-17's figures; it now holds release-1's. The product run of that release
+also failed `gds/cells`, because the top's GDS holds the tile of record: the
+release now streams a product GDS with the recovered tile (`make product`,
+`build/product/`), and its sign-off reads that folder. The top's timing ECO
+stage (`make top-eco`) has run once, on a copy of top-17's route with two
+router rounds (`runs/top_seventh_pass.rst`).
 
 `build/` is a scratch folder; make it a link to a large disk before a run.
