@@ -15,7 +15,7 @@ runs top-16 and top-17 in ``top_fifth_pass.rst``, and top-17's route to the
 layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, and
 the release run release-1 (``make signoff`` in a clean clone of commit
 598ca16) and runs top-20 to top-25 in ``top_seventh_pass.rst``, the end of
-release-1 and runs top-26 and top-27 in ``top_eighth_pass.rst``, with
+release-1 and runs top-26 to top-30 in ``top_eighth_pass.rst``, with
 their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
@@ -339,3 +339,33 @@ Records
      - not run
      - 58,187 (placed, taps aside)
      - 9,084 (placed)
+   * - top-28
+     - floating_ffe
+     - global route; top-27's global placement, corner cells padded by one site at legalization; in the flow from this pass
+     - -35.8 (placed), -80.7 (clock tree), -156.0 (global route)
+     - -754 (placed), -13,660 (clock tree)
+     - +0.4 (clock tree), -29.0 (global route)
+     - 4,336
+     - not run
+     - 58,223 (placed, taps aside)
+     - 9,090 (placed)
+   * - top-29
+     - floating_ffe
+     - global route; as top-28 with two sites of padding, rejected
+     - -35.8 (placed), -80.7 (clock tree), -134.6 (global route)
+     - -751 (placed), -10,539 (clock tree)
+     - -0.1 (clock tree), -38.1 (global route)
+     - 4,917
+     - not run
+     - 58,235 (placed, taps aside)
+     - 9,092 (placed)
+   * - top-30
+     - floating_ffe
+     - global route; top-28's placement with the padding set again at the clock tree's legalization, rejected
+     - -91.1 (clock tree), -168.6 (global route)
+     - -15,040 (clock tree)
+     - +0.4 (clock tree), -31.5 (global route)
+     - 5,974
+     - not run
+     - not counted
+     - not counted

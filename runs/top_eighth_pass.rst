@@ -141,6 +141,19 @@ analysis read 58 mV (8.3%) on top-14, so the 1.5% limit needs more bumps over
 the west end or more stacks down from M8 there, which take M6 and M7 from the
 routing. The new mesh has not been through the DRC deck yet.
 
+To see the sign-off's own figure, we drew the new M9 straps (1.7 um, pairs every
+5.4 um, M8 unchanged) on a copy of release-1's routed database, with the old
+cut array at every crossing of an M8 row, and ran ``signoff run
+signoff/floating_ffe.toml -D top=build/mesh_eco --only ir`` on it
+(``runs/patches/mesh_eco_m9.tcl``). Fed at the committed bump points, one
+strap a bump, the drop fell from 46.6% to 39.6% on VDD and from 44.4% to 36.5%
+on VSS. Fed on every strap under each pad, as the flow's finish stage writes
+the points for the new mesh (``runs/patches/mesh_eco_m9_sources.py``, 336
+points a rail), it read 26.9% on VDD (188 mV) and 24.1% on VSS, worst at the
+same SRAM. Our own analysis had read 24.0% for M9 alone on top-14, so it tracks
+the sign-off within three points here. The wider M8 rows are not in this trial,
+since they would move the stacks' cuts under routed wires.
+
 Run top-27 took the flow of commit e4c4b27 (with an inactive padding step) from the
 floorplan to the global route (4 threads). Its supply check connects every
 shape of both nets. The mesh changes the global router's capacity estimate
@@ -172,7 +185,8 @@ overflow lies.
 
 Run top-26 gave the schedulers and that logic (1,017 cells found by a sweep back
 from the read-address pins) a fence of their own, 36.8 by 23.0 um, in the band
-between the middle and the north SRAM row, centred on the address pins:
+between the middle and the north SRAM row, centred on the address pins
+(``runs/patches/top26_scheduler_fence.patch``):
 
 .. code-block:: text
 
@@ -202,6 +216,43 @@ crossings there: a register between the schedulers and the SRAMs' read
 addresses would let the address logic stand with the schedulers away from the
 strip, but it changes the fetch schedule's timing, so it is an RTL change with
 its own review.
+
+Padding in the corners
+----------------------
+
+The detailed placer does read per-instance padding. Runs top-28 and top-29
+started from top-27's global placement, so the three differ only from
+legalization on: every cell in the outer SRAM rows' bands and beside those rows
+(9,336 cells, x below the last pin-access channel, y above the north row's
+foot or below the south row's top) got one site (top-28) or two (top-29) of
+padding on each side at the first legalization of the detailed-placement stage
+(``runs/patches/top28_corner_padding.patch``):
+
+.. code-block:: text
+
+   run       padding  placed WNS  tree WNS / hold   route WNS / hold   overflow  NW     x 70-80  west other  tiles
+   top-27    none     -35.8       -81.5 / +0.5      -216.2 / -35.4     5,329     1,873  902      391         1,954
+   top-28    1 site   -35.8       -80.7 / +0.4      -156.0 / -29.0     4,336     1,042  904      546         1,653
+   top-29    2 sites  -35.8       -80.7 / -0.1      -134.6 / -38.1     4,917     1,032  901      906         1,840
+
+One site took the north-west corner from 1,873 to 1,042 edges and the west
+end as a whole from 3,375 to 2,683, and the global route's setup from -216.2 to
+-156.0 ps. Two sites cleared the corner no further and pushed more overflow
+into the rest of the west end. Padding lasts only for the session that sets it,
+so run top-30 took top-28's placement and set the same padding again before
+the clock tree's legalization:
+
+.. code-block:: text
+
+   run       tree WNS / hold   route WNS / hold   overflow  NW     x 70-80  west other  tiles
+   top-28    -80.7 / +0.4      -156.0 / -29.0     4,336     1,042  904      546         1,653
+   top-30    -91.1 / +0.4      -168.6 / -31.5     5,974     2,478  906      569         1,767
+
+The corner came out worse, so the flow pads by one site at the detailed
+placement stage alone (``pad_block_corners`` in ``flow/top/capacity.tcl``),
+as top-28 did. The flow's form of the code, a procedure, ran once through the
+detailed placement stage from top-27's global placement, and its log and
+placement report are the same as top-28's.
 
 Not run
 -------

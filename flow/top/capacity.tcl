@@ -67,3 +67,41 @@ proc set_routing_capacity {} {
     return [llength $regions]
 }
 
+# Corners of the SRAM block
+# The bands beyond the north and south SRAM rows, and the input registers' strip
+# beside those rows, hold nearly all of the router's violations (release-1: 10,362
+# in the north-west, 2,846 in the south-west), mostly pin access on M2 to M5.
+# Cells placed there get padding on each side at the first legalization, which
+# spreads them into the free sites nearby. The padding lasts for that session only.
+# Set again at the clock tree's legalization (run top-30), it left the north-west
+# corner with more overflow, not less.
+proc pad_block_corners {} {
+    global sram_master sram_pin_channel corner_padding
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set block_end 0
+    set north_row 0
+    set south_row [[$block getCoreArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set block_end [expr {max($block_end, [$box xMax] + round($sram_pin_channel * $dbu))}]
+        set north_row [expr {max($north_row, [$box yMin])}]
+        set south_row [expr {min($south_row, [$box yMax])}]
+    }
+    set corner_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < $block_end && ($y >= $north_row || $y < $south_row)} {
+            lappend corner_cells [string map {[ \\[ ] \\]} [$inst getName]]
+        }
+    }
+    set corner_insts [get_cells $corner_cells]
+    set_placement_padding -instances $corner_insts -left $corner_padding -right $corner_padding
+    puts "Corner cells padded by $corner_padding sites a side: [llength $corner_insts]"
+}

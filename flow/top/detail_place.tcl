@@ -91,6 +91,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+
+pad_block_corners
 detailed_placement
 
 # Repair on the legal placement

@@ -33,6 +33,8 @@ set end_utilization 0.625
 # The placer's target density: above the fences' utilization at synthesis (SRAM
 # block 52%, west 56%, east 62.5%), so that each fence's cells spread over it.
 set place_density 0.66
+# Sites of padding a side for cells in the SRAM block's outer bands at legalization
+set corner_padding 1
 
 # Units by instance name
 # Stage registers are the flops of the pipes that cross the strip. Each is placed

@@ -59,16 +59,22 @@ logic that forms the SRAMs' read addresses. Nine floorplan changes aimed at the
 corners have been judged at the global route (`runs/top_sixth_pass.rst` to
 `runs/top_eighth_pass.rst`). The flow keeps two of them, SRAM rows snapped
 toward the core's middle and one write-mask tie to eight pins (run top-20),
-and none of them brings the overflow near zero. Global placement's own
+and pads the cells in the SRAM block's outer bands by a site on each side at
+legalization (run top-28: 4,336 edges of overflow and -156.0 ps at the global
+route, against 5,329 and -216.2 ps from the same global placement without it).
+None of them brings the overflow near zero. Global placement's own
 routability mode cannot spread the corner either, since the west end's
 fences stand at 62% and the 52% utilization with the 5:1 outline leaves no
 more room there. `runs/README.rst` has the commit of every run.
 
 The flow's supply mesh on M8 and M9 is now as wide as the spacing rules allow
-(commit e4c4b27). Our own drop analysis reads 21.3% at the west end's worst
-SRAM with it, against 40.9% with the mesh of release-1, on top-14's placement
-(an estimate). It has been taken through the global route (run top-27) but
-not routed, so neither the sign-off's drop nor the DRC deck has seen it.
+(commit e4c4b27). Its M9 straps, drawn on a copy of release-1's routed
+database and fed on every strap under each bump, bring the sign-off's drop
+there from 46.6% to 26.9% on VDD and from 44.4% to 24.1% on VSS
+(`signoff --only ir`, `runs/top_eighth_pass.rst`). Our own analysis reads
+21.3% with the wider M8 rows as well (an estimate). The mesh has been taken
+through the global route (run top-27) but not routed, so the DRC deck has not
+seen it, and the 1.5% limit needs more bumps or via stacks over the west end.
 
 **RTL freeze** is declared at commit 6139d5f. The tile's sign-off passes on
 that RTL (run tile-5, again after its Vt ECO in run tile-6), the top's bench
