@@ -191,7 +191,7 @@ and the lock, design and bench checks of the tile, the schedule test, the
 four-state reset run, the tile's flow through placement (without timing-driven
 placement or setup repair) with its floorplan check and placed views, and
 `signoff run --early` on the placed tile and on the top's netlist. In a fresh
-clone of commit 58eead8 with an empty `HOME` all six steps passed in 10 min 18 s on seven cores.
+clone of commit 2309526 with an empty `HOME` all six steps passed in 8 min 30 s on seven cores.
 
 The stages rerun on changed content, and the top's default tile views are
 targets of the tile's flow, so a top run on a machine whose tile was built
