@@ -59,7 +59,7 @@ logic that forms the SRAMs' read addresses. Nine floorplan changes aimed at the
 corners have been judged at the global route (`runs/top_sixth_pass.rst` to
 `runs/top_eighth_pass.rst`). The flow keeps two of them, SRAM rows snapped
 toward the core's middle and one write-mask tie to eight pins (run top-20),
-and pads the cells in the SRAM block's outer bands by a site on each side at
+and it now also pads the cells in the SRAM block's outer bands by a site on each side at
 legalization (run top-28: 4,336 edges of overflow and -156.0 ps at the global
 route, against 5,329 and -216.2 ps from the same global placement without it).
 None of them brings the overflow near zero. Global placement's own
