@@ -15,7 +15,7 @@ runs top-16 and top-17 in ``top_fifth_pass.rst``, and top-17's route to the
 layout of record and runs top-18 and top-19 in ``top_sixth_pass.rst``, and
 the release run release-1 (``make signoff`` in a clean clone of commit
 598ca16) and runs top-20 to top-25 in ``top_seventh_pass.rst``, the end of
-release-1 and runs top-26 to top-30 in ``top_eighth_pass.rst``, with
+release-1 and runs top-26 to top-31 in ``top_eighth_pass.rst``, with
 their commits. The tile-5 and tile-6 rows were
 rebuilt from a clean checkout at commit 0aec759 and came out the same. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and the locked uncertainties, with ideal clocks before the clock tree. Hold is
@@ -369,3 +369,13 @@ Records
      - not run
      - not counted
      - not counted
+   * - top-31
+     - floating_ffe
+     - global route; flow of commit 3eb495b with the north SRAM row one strap pitch east (``wide_strip_rows`` 1), rejected
+     - -44.3 (placed), -63.6 (clock tree), -209.0 (global route)
+     - -736 (placed), -7,130 (clock tree)
+     - +0.7 (clock tree), -45.5 (global route)
+     - 5,250
+     - not run
+     - 58,124 (placed, taps aside)
+     - 9,081 (placed)

@@ -254,6 +254,18 @@ as top-28 did. The flow's form of the code, a procedure, ran once through the
 detailed placement stage from top-27's global placement, and its log and
 placement report are the same as top-28's.
 
+Run top-31 took the flow with the padding from the floorplan (4 threads) and
+stood the north SRAM row one strap pitch further east, as top-21 had
+(``wide_strip_rows`` 1):
+
+.. code-block:: text
+
+   run       placed WNS  tree WNS / hold   route WNS / hold   overflow  NW   x 50-60  x 70-80  tiles
+   top-31    -44.3       -63.6 / +0.7      -209.0 / -45.5     5,250     80   1,545    977      1,840
+
+The wider strip cleared the north-west corner again, and the crowding moved to
+the south row's last column again, so top-31 was rejected too.
+
 Not run
 -------
 
