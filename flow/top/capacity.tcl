@@ -66,6 +66,7 @@ proc set_routing_capacity {} {
     # 1,025 edges of overflow, and the cells on the tiles' edges 1,186 in all.
     # Each region therefore stops at the last cell boundary clear of the tiles.
     set outside [expr {1 - $m6_router_share}]
+    set supply_regions 0
     set cell [gcell_size]
     foreach region $regions {
         lassign $region x0 y0 x1 y1
@@ -81,7 +82,52 @@ proc set_routing_capacity {} {
         set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}] \
             -layer M6 -adjustment $outside
     }
+
+    # Supply rows over the tiles
+    # The M5-M6 vias of the tiles' stacks block M6 across the full width of each M8
+    # supply row at every strap of a tile, 2.976 um apart, so no net can run along a
+    # row there. The router saw free tracks between the vias and left nets in the
+    # rows, which gave most of the overflow over the tiles (run top-48).
+    foreach tile $tiles {
+        lassign $tile x0 - x1 -
+        set x0 [expr {int(ceil(double($x0) / $cell)) * $cell + 1}]
+        set x1 [expr {int(floor(double($x1) / $cell)) * $cell - 1}]
+        # A full adjustment closes only the cells inside a region and leaves its
+        # first and last row and column as they were, so each region reaches into
+        # the middle of the cells beyond the ones to close, which are those that a
+        # row covers by at least half.
+        foreach row [m8_rows_over $tile] {
+            lassign $row y0 y1
+            set y0 [expr {(round(double($y0) / $cell) - 1) * $cell + $cell / 2}]
+            set y1 [expr {round(double($y1) / $cell) * $cell + $cell / 2}]
+            set_global_routing_region_adjustment [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}] \
+                -layer M6 -adjustment 1.0
+            incr supply_regions
+        }
+    }
+    puts "M6 closed over the tiles in $supply_regions supply-row regions"
     return [llength $regions]
+}
+
+# Y ranges of the M8 supply straps that cross a tile box {xMin yMin xMax yMax}
+proc m8_rows_over {tile} {
+    lassign $tile x0 y0 x1 y1
+    set rows {}
+    foreach name {VDD VSS} {
+        foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"
+                    && [$box xMin] <= $x0 && [$box xMax] >= $x1
+                    && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    lappend rows [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    if {![llength $rows]} {
+        error "No M8 supply row crosses the tile at $tile"
+    }
+    return $rows
 }
 
 # Side of a global-routing cell in database units. The router lays its cells from
