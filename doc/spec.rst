@@ -890,7 +890,12 @@ which the top's nets cross a tile (run top-47). The global route of the flow
 most of those over the rows of the last column (x 50 to 60 um), and 370 over
 the tiles in the rows of via stacks. Placements that differ in a few band cells
 give 1,723 and 1,989 edges (runs top-47r and top-48), most of the difference
-over the tiles.
+over the tiles. Along each M8 supply row over a tile, the stacks' M5-M6 vias
+stand every 2.976 um across the row's whole height, so no net can run along
+the row there, but the router saw free M6 between the vias and left nets in
+the rows. The global route now closes M6 in those rows over the tiles, and on
+top-48's clock-tree database it overflows by 1,087 edges, 324 of them over the
+tiles and 763 in the west end, at -183.9 ps (run top-49).
 
 Over the last column the nets are the outputs of the word queues on their way
 to the rotators, not read data. Each tap's queue slots 0 to 2 feed its rotator
