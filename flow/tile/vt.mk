@@ -25,7 +25,7 @@ $(TILE_VT)/synth.v: $(TILE)/synth.v
 
 # Swaps by slack on the closed database
 $(TILE_VT)/vt.sum: $(TILE_VT)/closed.odb $(TILE_VT)/closed_slow.spef $(TILE_VT)/closed_fast.spef \
-	$(TILE_COMMON) flow/tile/shift.sdc flow/tile/backend.tcl flow/tile/vt.tcl FORCE
+	$(TILE_COMMON) flow/tile/shift.sdc flow/tile/backend.tcl flow/common/vt.tcl flow/tile/vt.tcl FORCE
 	$(call stamp,$(OPENROAD) $(THREADS))
 
 $(TILE_VT)/vt.odb: $(TILE_VT)/vt.sum

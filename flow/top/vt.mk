@@ -30,7 +30,7 @@ $(TOP_VT)/synth.v: $(TOP)/synth.v
 
 # Swaps by slack on the closed database, timed with the recovered tile's views
 $(TOP_VT)/vt.sum: $(TOP_VT)/closed.odb $(TOP_VT)/closed_slow.spef $(TOP_VT)/closed_fast.spef \
-	$(TOP_VT_COMMON) flow/top/shift.sdc flow/top/vt.tcl FORCE
+	$(TOP_VT_COMMON) flow/top/shift.sdc flow/common/vt.tcl flow/top/vt.tcl FORCE
 	$(call stamp,$(OPENROAD) $(THREADS))
 
 $(TOP_VT)/vt.odb: $(TOP_VT)/vt.sum
