@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 source flow/common/asap7.tcl
 source flow/tile/backend.tcl
+source flow/common/route_retry.tcl
 
 read_db $build_dir/routed.odb
 read_asap7_liberty
@@ -88,7 +89,10 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Route
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set access_nets [route_with_access_retries [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]]
+foreach net $access_nets {
+    dict set touched [$net getName] $net
+}
 set markers [drt::detailed_route_num_drvs]
 write_db $build_dir/eco.odb
 
@@ -100,7 +104,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco.spef
 }
 write_stage_report eco [concat [list "Before the ECO:"] $before \
-    [list "Nets routed again [dict size $touched], router violations $markers"] [clock_summary]]
+    [list "Nets routed again [dict size $touched], of which [llength $access_nets] for pins without access, router violations $markers"] [clock_summary]]
 
 if {$markers > 0} {
     error "The ECO's detailed route left $markers violations"

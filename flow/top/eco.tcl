@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/common/asap7.tcl
 source flow/top/views.tcl
 source flow/top/backend.tcl
+source flow/common/route_retry.tcl
 
 set start_time [clock seconds]
 read_db $build_dir/routed.odb
@@ -282,35 +283,16 @@ global_route -end_incremental -congestion_iterations 3 -allow_congestion \
 
 # Route
 # DETAIL_ROUTE_ITERATIONS=N on make's command line ends the router with round N,
-# counting from 0, as in the detailed route stage.
-# On a routed block the router can stop on a pin without an access point on a net
-# that the ECO did not touch (DRT-1231). That net loses its wires too and the route
-# runs again, up to three times. On top-17 this happened at the end of round 0, on
-# the scan enable of an LMS register, and the second pass (pin access and round 0
-# again, about 40 minutes on three threads) started from the first pass's wiring.
+# counting from 0, as in the detailed route stage. On top-17 the router stopped on a
+# pin without access at the end of round 0, on the scan enable of an LMS register,
+# and the second pass (pin access and round 0 again, about 40 minutes on three
+# threads) started from the first pass's wiring.
 set route_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] ? [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)] : {}}]
-set access_retries 0
-set route_command [list detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 \
-    -verbose 1 {*}$route_limit]
-while {[catch {tee -variable route_log $route_command} message]} {
-    if {$message ne "DRT-1231" || $access_retries >= 3
-        || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term_name]} {
-        error $message
-    }
-    incr access_retries
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "DRT-1231 names $inst_name, which is not in the database"
-    }
-    set iterm [$inst findITerm $term_name]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+set access_nets [route_with_access_retries [list detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -drc_report_iter_step 1 -verbose 1 {*}$route_limit]]
+foreach net $access_nets {
     dict set touched [$net getName] $net
-    puts "ECO: $inst_name/$term_name has no access point; [$net getName] loses its wires and the route runs again"
 }
-unset route_log
 set markers [drt::detailed_route_num_drvs]
 
 # Result
@@ -327,7 +309,7 @@ read_top_constraints
 write_stage_report eco [concat [violation_summary] \
     [list "Router violations $markers, unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"] \
     [list "Kept as routed despite violations: [expr {$dirty ? "yes" : "no"}]"] \
-    [list "Nets routed again [dict size $touched], of which [expr {$access_retries}] for pins without access"] \
+    [list "Nets routed again [dict size $touched], of which [llength $access_nets] for pins without access"] \
     [list "Cells added: [join $added {, }]"] [list "Hold endpoints still failing after the delay cells: [llength $unmended]"] \
     [list "Before the ECO, on routed parasitics:"] $before \
     [list "After repair and legalization, before routing:"] $after_repair \
