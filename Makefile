@@ -84,7 +84,7 @@ $(eval $(call tile_stage,detail_place,global_place.odb,placed.odb))
 $(eval $(call tile_stage,cts,placed.odb,cts.odb,flow/tile/backend.tcl))
 $(eval $(call tile_stage,global_route,cts.odb,global_route.odb,flow/tile/backend.tcl))
 $(eval $(call tile_stage,detail_route,global_route.odb,routed.odb,flow/tile/backend.tcl))
-$(eval $(call tile_stage,eco,routed.odb,eco.odb,flow/tile/backend.tcl))
+$(eval $(call tile_stage,eco,routed.odb,eco.odb,flow/tile/backend.tcl flow/common/route_retry.tcl))
 $(eval $(call tile_stage,finish,eco.odb,final.odb,flow/tile/backend.tcl flow/top/settings.tcl))
 
 TILE_CORNERS := slow typical fast
@@ -280,7 +280,7 @@ $(eval $(call top_backend_stage,global_route,cts.odb,global_route.odb,-gui))
 # pass that must reach the layout and the sign-off, and DETAIL_ROUTE_ITERATIONS=N
 # stops the router after N rounds (flow/top/detail_route.tcl).
 $(eval $(call top_backend_stage,detail_route,global_route.odb,routed.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS)))
-$(eval $(call top_backend_stage,eco,routed.odb,eco.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS),flow/top/shift.sdc))
+$(eval $(call top_backend_stage,eco,routed.odb,eco.odb,,$(ROUTE_VIOLATIONS_ALLOWED) $(DETAIL_ROUTE_ITERATIONS),flow/top/shift.sdc flow/common/route_retry.tcl))
 $(eval $(call top_backend_stage,finish,eco.odb,final.odb))
 
 TOP_CORNERS := slow typical fast
