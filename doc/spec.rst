@@ -908,11 +908,25 @@ remove them. Two ways to put the rotators beside the queues were judged and
 rejected: the west fence with arms into the gaps beside the last column (run
 top-45) drew the block's cells together between the middle columns and
 overflowed by 26,705 edges, and the rotators in no fence (run top-46) spread
-along the bands beside the tiles and overflowed by 243,915 edges. The tile's
+along the bands beside the tiles and overflowed by 243,915 edges. A third,
+the rotators in the SRAM block's fence, widened to 75.23 um (run top-50), cut
+the overflow over the last column by about a third but drew the block's
+4,831 um2 of cells together between the columns, which overflowed by 6,150
+edges, mostly on the vertical layers. The tile's
 pins out of the stack rows' heights left those rows' overflow as it was (run
 top-42), since the nets there leave the west end at their drivers' heights.
 The bundle still needs a way across the last column that this arrangement of
 four columns does not give it.
+
+Routed (run top-48d), that overflow over the last column proved routable: the
+detailed router left 309 violations there. It left 10,732 of its 11,102
+violations in the west fence and the last column's pin-access channel (x = 60
+to 80 um), mostly between y = 20 and 80 um, where the rotators' cells stand
+at 76% in a fence 13.7 um wide and their pins leave M2 to M4 too few tracks.
+The global router's cells there showed about 85 edges of overflow, so the
+next arrangement must be judged by the west fence's pin density as well as
+by the global route. The SRAM block's corners, which held nearly all of
+release-1's violations, are nearly clean.
 
 Power
 -----

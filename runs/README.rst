@@ -624,6 +624,26 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      - not run
      - 58,655 (placed, taps aside)
      - 9,129 (placed)
+   * - top-49
+     - floating_ffe
+     - global route; M6 closed in the supply rows over the tiles (commit 6109ab1); floorplan to clock tree equal to top-48's
+     - -116.3 (placed), -138.1 (clock tree), -183.9 (global route)
+     - -162,112 (global route)
+     - -25.8 (global route)
+     - 1,087
+     - not run
+     - 58,655 (placed, taps aside)
+     - 9,129 (placed)
+   * - top-50
+     - floating_ffe
+     - global route; the rotators in the SRAM block's fence; rejected
+     - -38.6 (placed), -115.6 (clock tree), -197.9 (global route)
+     - -136,921 (global route)
+     - -34.7 (global route)
+     - 6,150
+     - not run
+     - 58,500 (placed, taps aside)
+     - 9,118 (placed)
    * - topvt-1
      - floating_ffe
      - Vt recovery stage on release-1's closed top (SLVT 14.1% to 8.1%, own TT leakage 129.3 to 82.3 uW)
