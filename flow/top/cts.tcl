@@ -56,8 +56,12 @@ proc clock_branch {inst} {
     return station[station_of $inst]
 }
 
-# The pin on a net that leads, through port, repair and hold buffers, to the chain's next
-# element, and that element: a flop, a tile's scan input or a scan output port
+# The chain's next element on a net, through repair and hold buffers, and its pin: a
+# flop's SI, a tile's scan input, or the input of the scan output port's buffer.
+# A repair buffer on the way can also drive functional loads, so the restitch must
+# move the element's own pin and never a buffer's input: moving the buffer's input
+# took its functional loads with it, and in top-48 17 registers and one tile input
+# fed from other flops (the sign-off's equivalence check found them).
 proc chain_step {net} {
     global tile_master
     foreach iterm [$net getITerms] {
@@ -76,7 +80,7 @@ proc chain_step {net} {
         if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
             set found [chain_step [[$inst findITerm Y] getNet]]
             if {[llength $found]} {
-                return [list $iterm [lindex $found 1]]
+                return [expr {[lindex $found 0] eq "" ? [list $iterm port] : $found}]
             }
         }
     }
