@@ -255,6 +255,17 @@ top-check-selftest: $(TOP)/placed.odb
 		echo "floorplan check passed a turned SRAM"; exit 1; fi
 	grep 'FAIL  SRAMs: .* R0 FIRM' $(TOP)/logs/check_sram_turned.log
 
+# The clock-tree stage restitches the scan chains. The sign-off's equivalence check,
+# run on its database, shows that the restitch left the logic alone (top-48's tree
+# failed it on 17 registers and a tile input).
+.PHONY: top-cts-equiv
+top-cts-equiv: $(TOP)/cts.odb
+	mkdir -p $(TOP)/cts_equiv
+	ln -sf ../cts.odb $(TOP)/cts_equiv/final.odb
+	ln -sf ../synth.v $(TOP)/cts_equiv/synth.v
+	signoff run -j $(THREADS) signoff/floating_ffe.toml -D top=$(TOP)/cts_equiv -D tile=$(dir $(TILE_LEF)) \
+		--only equiv --out build/signoff/cts_equiv
+
 # Back end: clock tree from the placed top, then detailed route from the global route,
 # fill and the final database
 .PHONY: top-cts top-detail-route top-eco top-final top-gds top-views top-handoff
