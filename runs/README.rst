@@ -644,6 +644,36 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      - not run
      - 58,500 (placed, taps aside)
      - 9,118 (placed)
+   * - top-48d
+     - floating_ffe
+     - GDS and the sign-off's timing checks; top-48's global route through the detailed route (9 rounds, 8 threads), the ECO (setup repair left out after GRT-0703, 4 rounds) and fill
+     - -92.3 (repair, global route), -153.0 (routed), -1,786.3 (sign-off, after the ECO)
+     - -64,052 (routed), -168,858 (after the ECO)
+     - -17.7 (routed), -0.04 (sign-off, after the ECO)
+     - 11,102 router violations routed, 24,227 after the ECO
+     - not run
+     - 63,645 (after the ECO, taps and fill aside)
+     - 9,864 (after the ECO)
+   * - top-48n
+     - floating_ffe
+     - GDS and the sign-off's layout, deck and timing checks; top-48d's routed database with the finish stage alone
+     - -153.0 (sign-off)
+     - -64,020 (sign-off)
+     - -17.7 (sign-off)
+     - 11,115 router violations, 328 LVS shorts
+     - 1,102 markers in 11 of 14 judged rules (256 windows)
+     - 63,098 (taps and fill aside)
+     - 9,789
+   * - top-51
+     - floating_ffe
+     - global route; the flow as it lands (commit cfdf848, restitch fixed) on top-48's placement; equivalence passes on the clock-tree database
+     - -141.5 (clock tree), -252.6 (global route)
+     - -21,402 (clock tree), -108,940 (global route)
+     - -0.4 (clock tree), -34.7 (global route)
+     - 1,012
+     - not run
+     -
+     -
    * - topvt-1
      - floating_ffe
      - Vt recovery stage on release-1's closed top (SLVT 14.1% to 8.1%, own TT leakage 129.3 to 82.3 uW)
@@ -694,6 +724,9 @@ Records
 - ``top_tenth_pass.rst``: the tiles' edges in the router's capacity, the tile's
   pins, rounds of rip-up, the west fence, the stacks over the tiles and a
   repeat (top-41 to top-48, tile-7, ir-8).
+- ``top_eleventh_pass.rst``: the supply rows over the tiles, the rotators in
+  the SRAM block's fence, top-48's detailed route and sign-off, and the
+  restitch that changed the logic (top-48d, top-48n, top-49 to top-51).
 - ``top_clock_tree.rst``: the scan chains by clock branch, the band buffers and
   the clock rebalance (clocks-1 to clocks-5).
 - ``top_drc_lvs.rst``: release-1's DRC markers and LVS shorts by cause, and the

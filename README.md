@@ -2,13 +2,13 @@
 
 `floating_ffe` is the floating-tap feed-forward equalizer of a 106.25 Gb/s PAM4 receiver lane, hardened on ASAP7 at 1.107 GHz (0.903 ns). Every cycle it takes 48 ADC samples and the 48 main-FFE samples of the same symbols, and adds `NUM_TAPS` = 2 far-reflection taps to them. Each tap interpolates a window of past ADC samples at a programmable delay with a 4-point cubic Lagrange Farrow filter, scales it by a signed 8-bit gain, and is adapted by a sign-sign LMS engine from the slicer's error signs. The west end of the 5:1 strip holds the sample buffer (twelve `fakeregfile_64x64` macros), the fetch scheduler and the rotators. Eight hardened `farrow_tile` copies of six output phases each stand in one row, and the east end holds the LMS engine and the APB register file. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, `doc/integration.rst` has the integration notes, and `doc/design_review.rst` keeps the review's findings with their fixes.
 
-![Routed floating_ffe of run release-1](runs/floating_ffe_routed.png)
+![Routed floating_ffe of run top-48n](runs/floating_ffe_top48n_routed.png)
 
-The routed top of run release-1 is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
+The routed top of run top-48n (the current floorplan) is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
 
 ## Status
 
-**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending`. The hand-off views are made from the product top, which is this layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
+**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending`. The routed top of the current floorplan is run top-48n (the flow of commit cf221c4 to the detailed route, then the finish stage), which went through the sign-off's layout, deck and timing checks but not a full run; its figures follow release-1's in the table. The hand-off views are made from the product top, which is this layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
 
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -19,12 +19,13 @@ The routed top of run release-1 is shown with only M7 drawn, over the outlines o
 | Mutants, tile | 85% of all, 70% in control by the top's bench at a release | 29 of 30, control 15 of 20 with the tile's own bench and 12 of 20 by the top's bench | release-1 | 598ca16 |
 | Tile setup, SS with 5% OCV | 0 ps | +4.3 ps, +3.0 ps after the Vt ECO | release-1 | 598ca16 |
 | Tile hold, both modes, SS to FF | 0 ps | +6.7 ps | release-1 | 598ca16 |
-| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.) | release-1 | 598ca16 |
-| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS | release-1 | 598ca16 |
-| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS | release-1 | 598ca16 |
-| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps | release-1 | 598ca16 |
-| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over | release-1 | 598ca16 |
-| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes, top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked | release-1 | 598ca16 |
+| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.); top-48n -153.0 ps on 1,894 (est.) | release-1, top-48n | 598ca16, cf221c4 |
+| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS; top-48n -17.7 ps at FF on 32 | release-1, top-48n | 598ca16, cf221c4 |
+| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS; top-48n 49.4 ps (102 of 1,394 over) | release-1, top-48n | 598ca16, cf221c4 |
+| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps; top-48n 44.1 ps | release-1, top-48n | 598ca16, cf221c4 |
+| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over; top-48n 692 pins over (worst 808 ps) | release-1, top-48n | 598ca16, cf221c4 |
+| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes; top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked; top-48n 11,115, 328 and 1,102 in 11 of 14 | release-1, top-48n | 598ca16, cf221c4 |
+| Equivalence, final netlist to synthesis | proved | passes; top-48n fails (17 registers, 1 tile input), fixed in the flow at cfdf848 | release-1, top-48n | 598ca16, cf221c4 |
 | Static IR drop | tile 1.0%, top 1.5% | tile 0.93% (0.89% after the Vt ECO), top 46.6% on VDD and 44.4% on VSS (est.); 16.5% and 11.9% with the grid changes of ir-5 drawn on a copy (est.) | release-1, ir-5 | 598ca16, 05853b4 |
 | Utilization | tile 58% (±2), top 52% (±3) | tile 58.3%, top 54.6% | release-1 | 598ca16 |
 | Outline | 5:1, pins on the short edges only | 794.0 x 158.76 um, 866 pins west and 665 east | release-1 | 598ca16 |
@@ -47,15 +48,16 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 
 ### Open
 
-Figures are those of the layout of record, release-1, unless a run is named. The flow has changed since release-1 and has been judged only up to the global route (`runs/top_ninth_pass.rst`, `runs/top_tenth_pass.rst`): the input strip is 8.7 um wide, the SRAM read address is registered at each macro, the scan chains follow the clock branches, the east pins keep clear of the rails, the router's capacity at the tiles' edges is corrected, the via stacks over the tiles take three rows of cuts, and the floorplan no longer places cells in an order set by memory addresses, which made a repeat of top-47 differ (top-47r).
+Figures are those of the layout of record, release-1, unless a run is named. Since release-1 the flow widens the input strip, registers the SRAM read address at each macro, restitches the scan chains by clock branch, keeps the east pins clear of the rails, corrects the router's capacity at the tiles' edges and closes M6 along the supply rows over the tiles, and its runs repeat. `runs/top_ninth_pass.rst` to `runs/top_eleventh_pass.rst` record these changes.
 
-- Top setup -343.2 ps (est.) and hold -37.3 ps. At the global route the flow as it lands (commit cf221c4, run top-48) reads -211.7 ps and hold -21.7 ps; the flow of commit 0dd7371 read -213.5 and -235.2 ps in two runs, led by `main_data` into its input register (top-47, top-47r).
-- Top route: 13,419 router violations, 171 LVS shorts and 2,027 DRC markers, nearly all in the west end's corners. The global route of the flow as it lands still overflows by 1,989 edges (top-48, commit cf221c4), and that of commit 0dd7371 by 1,707 and 1,723 in two runs (top-47, top-47r), in top-47 738 of them over the SRAM rows of the last column, where the word queues' outputs cross to the rotators on M6 alone, and 370 over the tiles at the via-stack rows. Of five changes judged against it in the tenth pass, one is kept.
-- Top clock slew, 10 pins over 60 ps (none at the global route of clocks-5), and slew at SS, 1,304 pins over 320 ps.
-- Top static IR drop of 46.6%. Three grid changes drawn on a copy of release-1 read 23.5% down to 16.5% (ir-1 to ir-7), and with a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2%. The item stays open with its cause in the specification's Power section.
+- The clock-tree stage's restitch of the scan chains changed the logic: it moved repair buffers that also drove functional loads, and top-48n fails the sign-off's equivalence check on 17 registers and a tile input. The stage is fixed (commit cfdf848), `make top-cts-equiv` shows it on the clock-tree database (top-51 passes, top-48 fails), and no routed top of the fixed flow exists yet.
+- Top setup and hold. Top-48n reads -153.0 ps (est.) and -17.7 ps. Its ECO stage (top-48d) stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them and left setup at -1,786.3 ps. The flow as it lands reads -252.6 ps and -34.7 ps of hold at the global route (top-51).
+- Top route. The global route of the flow as it lands overflows by 1,012 edges (top-51), most over the last SRAM column, which the router clears. The router's violations of top-48n stand in the west fence and the last column's pin-access channel (x 60 to 80 um), where the rotators stand at 76%, and the SRAM block's corners, which held release-1's violations, are nearly clean. Top-48n has 11,115 router violations, 328 LVS shorts (VDD to VSS among them) and 1,102 DRC markers, all in that strip. No arrangement judged so far has given the rotators more room (`runs/top_eleventh_pass.rst`, top-50).
+- Port registers' clock skew on top-48n, 49.4 ps against 45.2 ps, and slew at SS, 692 pins over 320 ps. Clock slew passes on top-48n (44.1 ps).
+- Top static IR drop of 46.6% on release-1. Three grid changes drawn on a copy of release-1 read 23.5% down to 16.5% (ir-1 to ir-7), and with a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2%. The drop of top-48n was not read, since the workload fails on its netlist. The item stays open with its cause in the specification's Power section.
 - Top mutants, 25 of 30 caught (run so_mut, registered read address), because five survivors cannot be reached from the ports.
 - Tile control mutants at a release, 12 of 20 caught by the top's bench. The six survivors change only clock-gate enables, which the top masks at its ports. `make gate-check` catches all six on RTL, but the sign-off's bench may not reach inside the design.
-- The top's Vt recovery (run topvt-1 on release-1: SLVT 14.1% to 8.1%, own leakage 129.3 to 82.3 uW) and `make handoff` are in the release target, which has not yet run from a clean checkout with them.
+- The top's Vt recovery (run topvt-1 on release-1: SLVT 14.1% to 8.1%, own leakage 129.3 to 82.3 uW) and `make handoff` are in the release target, which has not yet run from a clean checkout with them. The Vt stages of both levels now share their procedures (`flow/common/vt.tcl`), and gave the same databases as before at both levels.
 - The locked limits add 5 mW to each SRAM's own Liberty power, so the drop analysis counts 11.2 mW a macro where the requirement says 5 mW (`signoff/pending`, lock-sram-power).
 
 ## Tools
