@@ -191,9 +191,10 @@ found each chain's last link by walking from the last flop through repair and
 hold buffers, and moved the input of the first buffer on the way. Where the
 placement's repair had put one buffer on a flop's output for both a tile's
 scan input and functional loads, the loads moved with it to the new chain's
-flop. The restitch came after release-1, whose equivalence passed, so every
-run since clocks-1 carried the fault, and no run before top-48d went as far
-as the sign-off's equivalence check. The stage now moves the scan input of
+flop. The restitch came after release-1, whose equivalence passed. Any run since
+then with such a shared buffer carried the fault (top-48's did; the others
+were not checked), and no run before top-48d went as far as the sign-off's
+equivalence check. The stage now moves the scan input of
 the tile, the flop's SI or the input of the scan output's own buffer, and
 leaves shared buffers where they are.
 
