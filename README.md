@@ -70,9 +70,10 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 |---|---|
 | `make` | elaborates the tile's RTL (the default target) |
 | `make signoff` | builds every level from a clean checkout to GDS, the Vt recovery ECO and the product top included, then runs the four sign-off runs and our own checks |
+| `make top-cts-equiv` | runs the sign-off's equivalence check on the top's clock-tree database, whose stage restitches the scan chains |
 | `make handoff` | writes the views of the Vt-recovered tile and the product top to `build/handoff`, with a manifest and a read-back check |
 | `make ci` | the test command, which `.ci/run` calls on every landing |
 
-CI passed 7 of 7 steps on commit ed37af6 in a fresh clone with an empty HOME, in 7 min 1 s.
+CI passed 7 of 7 steps on commit cfdf848 in a fresh clone with an empty HOME, in 12 min 27 s.
 
 A top whose route still has violations reaches GDS only with `ROUTE_VIOLATIONS_ALLOWED=1`, and `DETAIL_ROUTE_ITERATIONS=N` bounds the router. Every stage writes its database in `build/`, which should be a link to a large disk. `runs/README.rst` holds the table of runs and the index of the records, and `runs/history.rst` has the release's history, our own checks and the stage targets.
