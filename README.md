@@ -74,6 +74,6 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make handoff` | writes the views of the Vt-recovered tile and the product top to `build/handoff`, with a manifest and a read-back check |
 | `make ci` | the test command, which `.ci/run` calls on every landing |
 
-CI passed 7 of 7 steps on commit cfdf848 in a fresh clone with an empty HOME, in 12 min 27 s.
+CI passed 7 of 7 steps on commit 2070a64 in a fresh clone with an empty HOME, in 8 min 47 s.
 
 A top whose route still has violations reaches GDS only with `ROUTE_VIOLATIONS_ALLOWED=1`, and `DETAIL_ROUTE_ITERATIONS=N` bounds the router. Every stage writes its database in `build/`, which should be a link to a large disk. `runs/README.rst` holds the table of runs and the index of the records, and `runs/history.rst` has the release's history, our own checks and the stage targets.
