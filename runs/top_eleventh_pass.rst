@@ -210,7 +210,13 @@ clock-tree database (``make top-cts-equiv``, which fails on top-48's):
    top-51   restitch fixed           passes        1,012   243          769        -252.6 ps  -108,940 ps   -34.7 ps
 
 After the tree's own repair, top-51 stands at -141.5 ps and -0.4 ps of hold,
-against top-48's -138.1 and +2.8 ps. Its global-route setup is worse than
+against top-48's -138.1 and +2.8 ps. Our own scan-shift test
+(``make scan-shift-top`` with ``CHECK_TOP_ODB`` at top-51's clock-tree
+database) shifts all 25 chains through (3,484 cycles, every one of 37,793
+scan flops on a chain). Top-51's detailed-route stage was started; its
+repair on the global route's parasitics took setup from -204.1 ps to -89.2 ps
+(30 endpoints left) and hold to -2.4 ps, and its router was still running
+when this record was written. Its global-route setup is worse than
 top-49's and its TNS better; with a different netlist the two are not a test
 of any routing change.
 
@@ -261,9 +267,8 @@ Not run or not checked
 - Top-48d's sign-off run was stopped before its routing, DRC, LVS and clock
   checks.
 - The fix of the restitch was judged by the sign-off's equivalence check,
-  which compares with scan_en held at 0. The scan shift through the
-  restitched chains (``make scan-shift-top`` on a final netlist) has not run on
-  it.
+  which compares with scan_en held at 0, and by our scan-shift test on the
+  clock-tree database, not on a final netlist.
 - The ECO stage's ``GRT-0703`` in its setup repair was not traced, and its
   router, bounded to four rounds, made the route worse; an ECO on a database
   with this many violations is not yet of use.

@@ -50,7 +50,7 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 
 Figures are those of the layout of record, release-1, unless a run is named. Since release-1 the flow widens the input strip, registers the SRAM read address at each macro, restitches the scan chains by clock branch, keeps the east pins clear of the rails, corrects the router's capacity at the tiles' edges and closes M6 along the supply rows over the tiles, and its runs repeat. `runs/top_ninth_pass.rst` to `runs/top_eleventh_pass.rst` record these changes.
 
-- The clock-tree stage's restitch of the scan chains changed the logic: it moved repair buffers that also drove functional loads, and top-48n fails the sign-off's equivalence check on 17 registers and a tile input. The stage is fixed (commit cfdf848), `make top-cts-equiv` shows it on the clock-tree database (top-51 passes, top-48 fails), and no routed top of the fixed flow exists yet.
+- The clock-tree stage's restitch of the scan chains changed the logic: it moved repair buffers that also drove functional loads, and top-48n fails the sign-off's equivalence check on 17 registers and a tile input. The stage is fixed (commit cfdf848), `make top-cts-equiv` shows it on the clock-tree database (top-51 passes, top-48 fails), all 25 chains of top-51's tree shift through in our own test, and no routed top of the fixed flow exists yet.
 - Top setup and hold. Top-48n reads -153.0 ps (est.) and -17.7 ps. Its ECO stage (top-48d) stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them and left setup at -1,786.3 ps. The flow as it lands reads -252.6 ps and -34.7 ps of hold at the global route (top-51).
 - Top route. The global route of the flow as it lands overflows by 1,012 edges (top-51), most over the last SRAM column, which the router clears. The router's violations of top-48n stand in the west fence and the last column's pin-access channel (x 60 to 80 um), where the rotators stand at 76%, and the SRAM block's corners, which held release-1's violations, are nearly clean. Top-48n has 11,115 router violations, 328 LVS shorts (VDD to VSS among them) and 1,102 DRC markers. The DRC markers lie in that strip, and so do all but 45 of the router's own 11,102 (its report); where the shorts lie was not read. No arrangement judged so far has given the rotators more room (`runs/top_eleventh_pass.rst`, top-50).
 - Port registers' clock skew on top-48n, 49.4 ps against 45.2 ps, and slew at SS, 692 pins over 320 ps. Clock slew passes on top-48n (44.1 ps).
