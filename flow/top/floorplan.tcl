@@ -397,15 +397,107 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_routing_layer-$max_routing_layer
 
 # Ends
-# The ends share the length in proportion to what they hold, so both run at about
-# the same local utilization. The SRAM columns stand at the west end, behind a strip
-# for the input registers.
+# The ends share the length so that their fences stand at about the same
+# utilization. The SRAM block's columns set the least width of its fence: from the
+# west edge to the last column's pin-access channel, or the schedulers' width
+# beyond that column where that is more. The block's fence and the west fence (the
+# rotators and the main input register, with channel 0's transport registers at
+# its east edge) split the rest of the west end so that both stand at the same
+# utilization, and of the shares between the ends the search takes the one whose
+# most crowded fence is least crowded. Shared in proportion to the ends' areas
+# instead, the length left the west fence at 76% at synthesis against 47% in the
+# block's fence and 63% in the east end (runs top-44 to top-51), and the router's
+# violations gathered in the west fence.
 set west_area [expr {$end_area - [dict get $unit_area east]}]
 set east_area [dict get $unit_area east]
-set west_width [snap [expr {$ends_width * $west_area / $end_area}] 0.432]
+set fence_area [expr {[dict get $unit_area west] + [dict get $unit_area channel] / $tile_count}]
+set block_cells [expr {[dict get $unit_area block] - $sram_area + [dict get $unit_area scheduler]}]
+set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set m5_pitch [expr {($tile_width + $channel_width) / $m5_straps_per_tile_period}]
 set column_pitch [expr {3 * $m5_pitch}]
 set sram_block [expr {$edge_register_strip + $sram_columns * $column_pitch}]
+
+# The east edge of the last SRAM column's pin-access channel for a west end of the
+# given width, as the SRAM placement below sets it: for the rows beside the north
+# row (north 0) or for the north row (north 1), which may stand one strap pitch
+# further east.
+proc column_end {west_width north} {
+    global tile_width channel_width edge_register_strip sram_columns column_pitch sram_width \
+        sram_pin_channel m5_pitch wide_strip_rows macro_halo
+    set strap_middle [expr {$west_width + $tile_width + $channel_width / 2}]
+    set pin_channel [expr {$edge_register_strip + ($sram_columns - 1) * $column_pitch + $sram_width + $sram_pin_channel / 2}]
+    set pin_channel [expr {$strap_middle + round(($pin_channel - $strap_middle) / $m5_pitch) * $m5_pitch}]
+    if {$wide_strip_rows > ($north ? 0 : 1)} {
+        set pin_channel [expr {$pin_channel + $m5_pitch}]
+    }
+    set x [snap [expr {$pin_channel - $sram_pin_channel / 2 - $sram_width}] 0.054]
+    return [expr {$x + $sram_width + $macro_halo + $sram_pin_channel}]
+}
+
+# The least east edge of the block's fence beside the rows south of the north row:
+# their last pin-access channel, or the schedulers' width beyond the column if that
+# is more.
+proc block_end {west_width} {
+    global sram_columns sram_width sram_height sram_pin_channel macro_halo core_height \
+        unit_area scheduler_utilization wide_strip_rows
+    set end [column_end $west_width 0]
+    set column [expr {$end - $sram_pin_channel - $sram_width - 2 * $macro_halo}]
+    set column_rows [expr {12 / $sram_columns - ($wide_strip_rows > 0 ? 1 : 0)}]
+    set keepout [expr {$column_rows * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+    set scheduler_width [expr {([dict get $unit_area scheduler] / $scheduler_utilization + $keepout) / $core_height}]
+    return [expr {max($end, $column + $scheduler_width)}]
+}
+
+# The fences for a west end of the given width: the block fence's east edge, and
+# the utilization of the block's fence, the west fence and the east end (cells
+# over the core rows in each, the SRAMs and their halos taken out). Where the
+# north row stands further east than the block's edge, the block's fence takes
+# the rest of that row's channel out of the west fence.
+proc fences_for {west_width} {
+    global block_cells fence_area east_area sram_keepout core_height macro_halo ends_width \
+        sram_height
+    set balance [expr {($block_cells * ($west_width - $macro_halo) * $core_height + $fence_area * $sram_keepout) \
+        / (($block_cells + $fence_area) * $core_height)}]
+    set edge [expr {max([block_end $west_width], [snap $balance 0.054])}]
+    set notch [expr {max(0.0, [column_end $west_width 1] - $edge) * ($sram_height + 2 * $macro_halo)}]
+    set block_rows [expr {$edge * $core_height - $sram_keepout + $notch}]
+    set fence_rows [expr {($west_width - $edge - $macro_halo) * $core_height - $notch}]
+    set east_rows [expr {($ends_width - $west_width - $macro_halo) * $core_height}]
+    if {$fence_rows <= 0 || $east_rows <= 0} {
+        return ""
+    }
+    return [list $edge [expr {$block_cells / $block_rows}] [expr {$fence_area / $fence_rows}] \
+        [expr {$east_area / $east_rows}]]
+}
+
+# The block's columns follow the M5 strap grid, which starts from the channels'
+# middles, so they move with the west end's width and jump back one strap pitch
+# where the grid's rounding turns over (top-51's share stood 0.29 um short of a
+# turn that would have left its west fence 8.9 um wide). The search takes the share
+# nearest the ends' proportional one, unless a share further off brings the most
+# crowded fence more than 0.2 points lower.
+set west_width ""
+set best 1.0
+set first [snap [expr {$ends_width * $west_area / $end_area}] 0.432]
+foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10 -11 11 -12 12 -13 13 -14 14 -15 15} {
+    set candidate [expr {$first + $step * 0.432}]
+    set fences [fences_for $candidate]
+    if {$fences eq ""} {
+        continue
+    }
+    set worst [tcl::mathfunc::max {*}[lrange $fences 1 end]]
+    if {$worst < $best - 0.002} {
+        set best $worst
+        set west_width $candidate
+    }
+}
+if {$west_width eq ""} {
+    error "No share of the ends leaves room for the west fence and the east end"
+}
+lassign [fences_for $west_width] block_share block_utilization west_utilization east_utilization
+puts [format "Ends shared at %.2f um west, block fence to %.2f um: block %.1f%%, west fence %.1f%%, east end %.1f%% (their rows)" \
+    $west_width $block_share [expr {100 * $block_utilization}] [expr {100 * $west_utilization}] \
+    [expr {100 * $east_utilization}]]
 if {$west_width < $sram_block} {
     puts [format "The SRAM block needs %.2f um of the west end, more than its share" $sram_block]
     set west_width [expr {ceil($sram_block / 0.432) * 0.432}]
@@ -500,9 +592,10 @@ tapcell -distance 25 \
 # Fences
 # Every cell that belongs to a unit of the ends, by name or by its neighbours, is
 # held inside its fence, so the buffer, queues and schedulers stay in the SRAM
-# block and the LMS engine beside the APB side. The block's fence runs past the
-# last SRAM column and its pin-access channel by the width that the schedulers ask
-# for. The schedulers once had that part as a fence of their own, but it stood at
+# block and the LMS engine beside the APB side. The block's fence runs to the end
+# of the last SRAM column's pin-access channel, or past it by the width that the
+# schedulers ask for, or to the share found above, whichever is furthest east. The
+# schedulers once had that part as a fence of their own, but it stood at
 # 31% while the block beside it stood at 57% at synthesis, and the global route of
 # top-12 overflowed between the SRAM columns (runs/top_fourth_pass.rst); in one
 # fence the two come to 52%. The fences do not overlap. Other cells may stand
@@ -533,7 +626,7 @@ foreach sram $srams {
     }
 }
 set scheduler_width [expr {([dict get $unit_area scheduler] / $scheduler_utilization + $last_keepout) / $core_height}]
-set scheduler_end [expr {max($sram_end, $last_column + round($scheduler_width * $dbu))}]
+set scheduler_end [expr {max($sram_end, $last_column + round($scheduler_width * $dbu), round($block_share * $dbu))}]
 # Where the north row stands further east, the block's fence takes the row's last
 # channel out of the west fence.
 set west_edge [expr {round($west_width * $dbu)}]
