@@ -197,9 +197,24 @@ These cases came from the routing budget of the west end and the drop trials
        across the north SRAM row's face for 205 global-route guides, and the
        router's violations of release-1 stood there
      - high
-     - Every SRAM column stands one strap pitch further east, so the strip is
-       8.7 um wide and holds an M5 strap pair of its own
-     - ``make top-route-budget``; run top-34 (strip overflow 979 to 1 edge)
+     - Every SRAM column stood one strap pitch further east, so the strip was
+       8.7 um wide and held an M5 strap pair of its own (runs top-34 to top-51).
+       That pitch came out of the west fence (next case), so the columns are
+       back and this case is open again: the strip's north-west corner holds
+       1,634 of the router's 2,184 violations (run top-53)
+     - ``make top-route-budget``; run top-34 (strip overflow 979 to 1 edge);
+       run top-53
+   * - The west fence, between the SRAM block and tile 0, held the rotators at
+       76% at synthesis and 90% after repair (32 signal pins a um2 in its east
+       part), and the detailed router left 10,735 violations there (run
+       top-51n); a wider west end moves the columns with it and does not widen
+       the fence
+     - high
+     - The floorplan shares the west end by the fences that hold logic, and the
+       columns stand one strap pitch further west, so the west fence is 18.6 um
+       wide at 60% and the block's fence at 53%
+     - global routes of runs top-52 to top-54; detailed routes of top-51n
+       (10,735 violations) and top-53 (2,184, none in the west fence)
    * - M6 is the only horizontal layer over the SRAM rows and is full at the
        rows of the later columns, which the read data of the earlier columns
        cross on their way to the word queues

@@ -739,21 +739,24 @@ Floorplan
 ---------
 
 The die is 794.0 by 158.8 um, and the west end takes its first 79.06 um. At the
-west edge a strip of 8.7 um holds the input registers of ``adc_data`` and
+west edge a strip of 3.8 um holds the input registers of ``adc_data`` and
 ``main_data``. The twelve ``fakeregfile_64x64`` macros (8.36 by 28 um) stand in
-three rows of four columns, with columns at x = 8.69, 23.33, 37.96 and 52.54 um
-and rows at y = 13.23, 65.07 and 116.91 um. Release-1, from which the budget
-below was taken, had the strip at 3.8 um and every column one strap pitch
-(4.87 um) further west; the routing budget's shortfall in that strip is why the
-columns moved (run top-34). Bank 0 fills columns 0 and 2 and
-bank 1 columns 1 and 3, so macro m of both banks sits in one row. Every macro is
-mirrored (MY), so its 208 signal pins on M4 face east into a 4 um pin-access
-channel. The macros obstruct M1 to M4, and their M4 supply straps meet the top's
-M5 straps over them and the four strap pairs of each macro's own grid. The SRAM
-block's fence, which holds the schedulers too, runs to the end of the last
-pin-access channel (65.33 um, 60.47 um in release-1), and the west fence beyond
-it holds the
-rotators and the main input register up to tile 0, which starts at 79.06 um.
+three rows of four columns, with columns at x = 3.83, 18.47, 33.10 and 47.68 um
+and rows at y = 13.23, 65.07 and 116.91 um, as in release-1, from which the
+budget below was taken. Runs top-34 to top-51 had the strip at 8.7 um and every
+column one strap pitch (4.87 um) further east (Arrangement, below). Bank 0
+fills columns 0 and 2 and bank 1 columns 1 and 3, so macro m of both banks sits
+in one row. Every macro is mirrored (MY), so its 208 signal pins on M4 face east
+into a 4 um pin-access channel. The macros obstruct M1 to M4, and their M4
+supply straps meet the top's M5 straps over them and the four strap pairs of
+each macro's own grid. The SRAM block's fence, which holds the schedulers too,
+runs to the end of the last pin-access channel or, where the west fence would
+then stand more crowded than the block, further east to the point at which the
+two stand at the same utilization; here it ends at 60.48 um, beside the
+channel's end (60.46 um), with the block's fence at 53% and the west fence at
+60% at synthesis. The west fence beyond it holds the rotators and the main
+input register up to tile 0, which starts at 79.06 um, and the east end stands
+at 64%.
 
 Routing budget
 ~~~~~~~~~~~~~~
@@ -875,9 +878,10 @@ Arrangement
 ~~~~~~~~~~~
 
 The budget gave two changes. The input strip was too narrow for the nets that
-climb it to the rows' ADC pins and the bands, so every column stands one strap
-pitch further east and the strip is 8.7 um wide (run top-34 cleared its
-overflow, 979 edges to 1). M6 over the SRAM rows is the only horizontal layer
+climb it to the rows' ADC pins and the bands, so every column stood one strap
+pitch further east and the strip was 8.7 um wide from run top-34 to top-51
+(top-34 cleared its overflow, 979 edges to 1); the columns have since moved
+back (below). M6 over the SRAM rows is the only horizontal layer
 there and it is full; moving the main-path pins into the gaps between the rows
 did not relieve it (runs top-35 and top-36).
 
@@ -926,7 +930,41 @@ at 76% in a fence 13.7 um wide and their pins leave M2 to M4 too few tracks.
 The global router's cells there showed about 85 edges of overflow, so the
 next arrangement must be judged by the west fence's pin density as well as
 by the global route. The SRAM block's corners, which held nearly all of
-release-1's violations, are nearly clean.
+release-1's violations, are nearly clean. Top-51, the flow before the columns
+moved back, routed the same way (10,735 violations, 10,708 of them in the west
+end).
+
+The west fence was full: after the repair before the clock tree its cells
+stood at 90% of its rows and 96% in its east part, with 32 signal pins a um2
+against about 12 in the block, and the global placement had raised the
+fence's own target density to its ceiling of 0.99. A wider west end does not
+widen the fence, since the columns follow the M5 strap grid from the channels
+between the tiles and move with the west end's width. So the floorplan now
+judges the share by the fences that hold logic, and the columns stand at
+their release-1 places again, one strap pitch further west, which gives the
+west fence that pitch. Three arrangements were judged this way at the global
+route (runs/top_twelfth_pass.rst):
+
+=========  ==========================================  =======  ==========  ========  =========
+Run        Arrangement                                 Edges    West end    Setup     Routed
+=========  ==========================================  =======  ==========  ========  =========
+top-51     four columns, strip 8.7 um (before)         1,012    769         -252.6    10,735
+top-52     three columns of four rows                  5,146    4,978       -146.0    not run
+top-53     four columns, strip 3.8 um (the flow)       1,435    1,226       -195.1    2,184
+top-54     as top-53, north row one pitch east         2,380    2,137       -186.6    not run
+=========  ==========================================  =======  ==========  ========  =========
+
+Setup is in ps at the global route, and Routed counts the detailed router's
+violations after nine rounds. A fourth row of SRAMs blocks M2 and M4 over 73%
+of each column's height, and top-52 overflowed horizontally across the
+columns. Top-53 keeps its overflow in the input strip's north-west corner,
+which the budget foresaw (the north face of row 2 in the input strip), and the
+router cleared the rest: its 2,184 violations stand in that corner (1,634 at x
+= 0 to 10 um and y = 120 to 160 um) and in the north band beside it (393),
+and the west fence is clean. The north row alone one pitch east (top-54)
+relieved that corner but moved the overflow over the south rows of the last
+column, as run top-31 had. The north-west corner of the input strip is the
+routing item left.
 
 Power
 -----

@@ -458,7 +458,7 @@ proc fences_for {west_width} {
         sram_height
     set balance [expr {($block_cells * ($west_width - $macro_halo) * $core_height + $fence_area * $sram_keepout) \
         / (($block_cells + $fence_area) * $core_height)}]
-    set edge [expr {max([block_end $west_width], [snap $balance 0.054])}]
+    set edge [snap [expr {max([block_end $west_width], $balance)}] 0.054]
     set notch [expr {max(0.0, [column_end $west_width 1] - $edge) * ($sram_height + 2 * $macro_halo)}]
     set block_rows [expr {$edge * $core_height - $sram_keepout + $notch}]
     set fence_rows [expr {($west_width - $edge - $macro_halo) * $core_height - $notch}]

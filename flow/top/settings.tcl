@@ -22,12 +22,17 @@ set sram_columns 4
 set sram_pin_channel 4.0
 set macro_halo 0.432
 set edge_register_strip 6.0
-# Rows of SRAMs, counted from the north, that stand one strap pitch further east.
-# All three do: the input strip beside them is then 8.7 um wide instead of 3.8 um,
-# which the routing budget asked for (its north-west segment was over by 19%), and
-# it cleared the strip's overflow at the global route (run top-34: 1 edge against 979
-# in top-33). One row alone (top-31) moved the crowding to the south row.
-set wide_strip_rows 3
+# Rows of SRAMs, counted from the north, that stand one strap pitch further east,
+# which widens the input strip beside them from 3.8 to 8.7 um. None does. With all
+# three, the strip's overflow cleared at the global route (run top-34: 1 edge
+# against 979 in top-33), but the block's fence then ended at 65.33 um and left the
+# west fence 13.7 um for the rotators at 76%, where the detailed router left 10,735
+# violations (run top-51n). With none, the block's fence and the west fence share
+# that strap pitch (53% and 60% at synthesis), and the router leaves 2,184, most of
+# them in the north-west corner of the narrow strip (run top-53). The north row
+# alone moved the overflow to the south rows of the last column (runs top-31 and
+# top-54).
+set wide_strip_rows 0
 # The outline takes the smallest band step at which the ends hold their cells at
 # this density. At 0.62 the rebuilt scheduler's 62.2% took one step more, which left
 # the top at 47.3% placed (run top-11) against 52% +- 3. The registered read address
