@@ -674,6 +674,56 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      - not run
      -
      -
+   * - top-51n
+     - floating_ffe
+     - GDS and the sign-off's layout, deck, timing and equivalence checks; top-51's global route through the detailed route (9 rounds, 8 threads) and the finish stage alone
+     - -89.2 (repair, global route), -144.4 (sign-off)
+     - -48,581 (routed)
+     - -17.3 (sign-off)
+     - 10,735 router violations, 345 LVS shorts
+     - 1,202 markers in 15 rules (256 windows)
+     - 62,790 (taps and fill aside)
+     - 9,761
+   * - top-52
+     - floating_ffe
+     - global route; three SRAM columns of four rows, ends shared by the fences (rejected)
+     - -146.0 (global route)
+     - -107,542 (global route)
+     - -28.4 (global route)
+     - 5,146
+     - not run
+     -
+     -
+   * - top-53
+     - floating_ffe
+     - global route; four columns with the input strip at 3.8 um, ends shared by the fences (the flow since this record)
+     - -195.1 (global route)
+     - -110,942 (global route)
+     - -24.4 (global route)
+     - 1,435
+     - not run
+     -
+     -
+   * - top-53n
+     - floating_ffe
+     - GDS and the sign-off's layout, deck, timing and equivalence checks; top-53's global route through the detailed route (9 rounds, 6 threads) and the finish stage alone; clocks pass
+     - -82.1 (repair, global route), -148.9 (sign-off)
+     - -70,501 (routed)
+     - -3.7 (sign-off)
+     - 2,184 router violations, 74 LVS shorts
+     - 266 markers in 10 rules (256 windows)
+     - 62,456 (taps and fill aside)
+     - 9,718
+   * - top-54
+     - floating_ffe
+     - global route; as top-53 with the north SRAM row one strap pitch east (rejected)
+     - -186.6 (global route)
+     - -219,800 (global route)
+     - -26.4 (global route)
+     - 2,380
+     - not run
+     -
+     -
    * - topvt-1
      - floating_ffe
      - Vt recovery stage on release-1's closed top (SLVT 14.1% to 8.1%, own TT leakage 129.3 to 82.3 uW)
@@ -727,6 +777,9 @@ Records
 - ``top_eleventh_pass.rst``: the supply rows over the tiles, the rotators in
   the SRAM block's fence, top-48's detailed route and sign-off, and the
   restitch that changed the logic (top-48d, top-48n, top-49 to top-51).
+- ``top_twelfth_pass.rst``: the west fence's density, the ends shared by the
+  fences, three arrangements of the SRAM block, and the first routes and
+  sign-off checks of the fixed flow (top-51n, top-52 to top-54, top-53n).
 - ``top_clock_tree.rst``: the scan chains by clock branch, the band buffers and
   the clock rebalance (clocks-1 to clocks-5).
 - ``top_drc_lvs.rst``: release-1's DRC markers and LVS shorts by cause, and the

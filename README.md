@@ -2,13 +2,13 @@
 
 `floating_ffe` is the floating-tap feed-forward equalizer of a 106.25 Gb/s PAM4 receiver lane, hardened on ASAP7 at 1.107 GHz (0.903 ns). Every cycle it takes 48 ADC samples and the 48 main-FFE samples of the same symbols, and adds `NUM_TAPS` = 2 far-reflection taps to them. Each tap interpolates a window of past ADC samples at a programmable delay with a 4-point cubic Lagrange Farrow filter, scales it by a signed 8-bit gain, and is adapted by a sign-sign LMS engine from the slicer's error signs. The west end of the 5:1 strip holds the sample buffer (twelve `fakeregfile_64x64` macros), the fetch scheduler and the rotators. Eight hardened `farrow_tile` copies of six output phases each stand in one row, and the east end holds the LMS engine and the APB register file. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, `doc/integration.rst` has the integration notes, and `doc/design_review.rst` keeps the review's findings with their fixes.
 
-![Routed floating_ffe of run top-48n](runs/floating_ffe_top48n_routed.png)
+![Routed floating_ffe of run top-53n](runs/floating_ffe_top53n_routed.png)
 
-The routed top of run top-48n (the current floorplan) is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
+The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
 
 ## Status
 
-**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending`. The routed top of the current floorplan is run top-48n (the flow of commit cf221c4 to the detailed route, then the finish stage), which went through the sign-off's layout, deck and timing checks but not a full run; its figures follow release-1's in the table. The hand-off views are made from the product top, which is this layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
+**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending`. The routed top of the flow as it lands is run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO), which went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. The hand-off views are made from the product top, which is this layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
 
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -19,14 +19,14 @@ The routed top of run top-48n (the current floorplan) is shown with only M7 draw
 | Mutants, tile | 85% of all, 70% in control by the top's bench at a release | 29 of 30, control 15 of 20 with the tile's own bench and 12 of 20 by the top's bench | release-1 | 598ca16 |
 | Tile setup, SS with 5% OCV | 0 ps | +4.3 ps, +3.0 ps after the Vt ECO | release-1 | 598ca16 |
 | Tile hold, both modes, SS to FF | 0 ps | +6.7 ps | release-1 | 598ca16 |
-| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.); top-48n -153.0 ps on 1,894 (est.) | release-1, top-48n | 598ca16, cf221c4 |
-| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS; top-48n -17.7 ps at FF on 32 | release-1, top-48n | 598ca16, cf221c4 |
-| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS; top-48n 49.4 ps (102 of 1,394 over) | release-1, top-48n | 598ca16, cf221c4 |
-| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps; top-48n 44.1 ps | release-1, top-48n | 598ca16, cf221c4 |
-| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over; top-48n 692 pins over (worst 808 ps) | release-1, top-48n | 598ca16, cf221c4 |
-| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes; top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked; top-48n 11,115, 328 and 1,102 in 11 of 14 | release-1, top-48n | 598ca16, cf221c4 |
-| Equivalence, final netlist to synthesis | proved | passes; top-48n fails (17 registers, 1 tile input), fixed in the flow at cfdf848 | release-1, top-48n | 598ca16, cf221c4 |
-| Static IR drop | tile 1.0%, top 1.5% | tile 0.93% (0.89% after the Vt ECO), top 46.6% on VDD and 44.4% on VSS (est.); 16.5% and 11.9% with the grid changes of ir-5 drawn on a copy (est.) | release-1, ir-5 | 598ca16, 05853b4 |
+| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.); top-53n -148.9 ps on 2,050 (est.) | release-1, top-53n | 598ca16, 0ca4c7b |
+| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS; top-53n -3.7 ps at FF on 13, none at TT | release-1, top-53n | 598ca16, 0ca4c7b |
+| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS; top-53n 32.4 ps | release-1, top-53n | 598ca16, 0ca4c7b |
+| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps; top-53n 49.7 ps | release-1, top-53n | 598ca16, 0ca4c7b |
+| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over; top-53n 630 pins over (worst 980 ps) | release-1, top-53n | 598ca16, 0ca4c7b |
+| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes; top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked; top-53n 2,185, 74 and 266 in 10 rules; top-51n 10,757, 345 and 1,202 | release-1, top-53n, top-51n | 598ca16, 0ca4c7b, cfdf848 |
+| Equivalence, final netlist to synthesis | proved | passes; passes on top-51n and top-53n | release-1, top-51n, top-53n | 598ca16, cfdf848, 0ca4c7b |
+| Static IR drop | tile 1.0%, top 1.5% | tile 0.93% (0.89% after the Vt ECO), top 46.6% on VDD and 44.4% on VSS (est.); top-51n 18.0% and 16.4%, top-53n 18.3% and 16.7% (est.) | release-1, top-51n, top-53n | 598ca16, cfdf848, 0ca4c7b |
 | Utilization | tile 58% (±2), top 52% (±3) | tile 58.3%, top 54.6% | release-1 | 598ca16 |
 | Outline | 5:1, pins on the short edges only | 794.0 x 158.76 um, 866 pins west and 665 east | release-1 | 598ca16 |
 | Die area | tile 12,670 um2, top 126,060 um2 | 12,665 um2 and 126,058 um2 | release-1 | 598ca16 |
@@ -45,16 +45,16 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 - The tile and its Vt recovery ECO end in SIGNOFF PASS (28 checks each at commit 0aec759, and 27 and 28 in release-1, where the lock check has nothing to compare).
 - The top's function, equivalence, crossings, constraints and exceptions pass in release-1.
 - The floorplan, Vt and scan targets of both levels pass in release-1, and the scan shift runs through every chain (3 in the tile, 25 in the top).
+- The clock-tree stage's scan restitch keeps the logic since commit cfdf848: the sign-off's equivalence check passes on the routed tops top-51n and top-53n, and all 25 chains of top-51's clock-tree netlist shift through in our own test.
 
 ### Open
 
-Figures are those of the layout of record, release-1, unless a run is named. Since release-1 the flow widens the input strip, registers the SRAM read address at each macro, restitches the scan chains by clock branch, keeps the east pins clear of the rails, corrects the router's capacity at the tiles' edges and closes M6 along the supply rows over the tiles, and its runs repeat. `runs/top_ninth_pass.rst` to `runs/top_eleventh_pass.rst` record these changes.
+Figures are those of the layout of record, release-1, unless a run is named. Since release-1 the flow registers the SRAM read address at each macro, restitches the scan chains by clock branch, keeps the east pins clear of the rails, corrects the router's capacity at the tiles' edges, closes M6 along the supply rows over the tiles, shares the west end by the fences that hold logic, and its runs repeat. `runs/top_ninth_pass.rst` to `runs/top_twelfth_pass.rst` record these changes.
 
-- The clock-tree stage's restitch of the scan chains changed the logic: it moved repair buffers that also drove functional loads, and top-48n fails the sign-off's equivalence check on 17 registers and a tile input. The stage is fixed (commit cfdf848), `make top-cts-equiv` shows it on the clock-tree database (top-51 passes, top-48 fails), all 25 chains of top-51's tree shift through in our own test, and no routed top of the fixed flow exists yet.
-- Top setup and hold. Top-48n reads -153.0 ps (est.) and -17.7 ps. Its ECO stage (top-48d) stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them and left setup at -1,786.3 ps. The flow as it lands reads -252.6 ps and -34.7 ps of hold at the global route (top-51).
-- Top route. The global route of the flow as it lands overflows by 1,012 edges (top-51), most over the last SRAM column, which the router clears. The router's violations of top-48n stand in the west fence and the last column's pin-access channel (x 60 to 80 um), where the rotators stand at 76%, and the SRAM block's corners, which held release-1's violations, are nearly clean. Top-48n has 11,115 router violations, 328 LVS shorts (VDD to VSS among them) and 1,102 DRC markers. The DRC markers lie in that strip, and so do all but 45 of the router's own 11,102 (its report); where the shorts lie was not read. No arrangement judged so far has given the rotators more room (`runs/top_eleventh_pass.rst`, top-50).
-- Port registers' clock skew on top-48n, 49.4 ps against 45.2 ps, and slew at SS, 692 pins over 320 ps. Clock slew passes on top-48n (44.1 ps).
-- Top static IR drop of 46.6% on release-1. Three grid changes drawn on a copy of release-1 read 23.5% down to 16.5% (ir-1 to ir-7), and with a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2%. The drop of top-48n was not read, since the workload fails on its netlist. The item stays open with its cause in the specification's Power section.
+- Top route. The flow as it lands (top-53n) leaves 2,185 router violations, 74 LVS shorts (VDD to VSS among them) and 266 DRC markers. Most lie in the north-west corner of the 3.8 um input strip at the west edge (1,634 of the router's 2,184 at x 0 to 10 um, y 120 to 160 um, and 393 in the north band beside it), where the global route overflows by 1,014 edges and where the routing budget shows the strip's north face short. The west fence, which held 10,708 of top-51n's 10,735 violations when its rotators stood at 76% in 13.7 um, is clean at 60% in 18.6 um. Widening the strip beside the north row alone moved the overflow to the last column's south rows (top-54), and three columns of four rows overflowed across the columns (top-52).
+- Top setup and hold. Top-53n reads -148.9 ps on 2,050 endpoints (est., led by the schedulers' queue advance into the word queues) and -3.7 ps of hold at FF on 13, with no ECO stage run. The ECO stage of top-48d stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them; it has not run on a route with few violations.
+- Slew at SS, 630 pins over 320 ps on top-53n (worst 980 ps, on repeaters of long wires). The clock checks pass on top-53n (port skew 32.4 ps, clock slew 49.7 ps), so their row has left `signoff/pending`, though release-1 misses them (10 clock pins over 60 ps).
+- Top static IR drop of 46.6% on release-1; on the routed tops of the current grid 18.0% on VDD and 16.4% on VSS (top-51n) and 18.3% and 16.7% (top-53n), with each tile at its own run's 30.5 mW (est.). With a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2% (ir-1 to ir-7 on a copy of release-1). The item stays open with its cause in the specification's Power section.
 - Top mutants, 25 of 30 caught (run so_mut, registered read address), because five survivors cannot be reached from the ports.
 - Tile control mutants at a release, 12 of 20 caught by the top's bench. The six survivors change only clock-gate enables, which the top masks at its ports. `make gate-check` catches all six on RTL, but the sign-off's bench may not reach inside the design.
 - The top's Vt recovery (run topvt-1 on release-1: SLVT 14.1% to 8.1%, own leakage 129.3 to 82.3 uW) and `make handoff` are in the release target, which has not yet run from a clean checkout with them. The Vt stages of both levels now share their procedures (`flow/common/vt.tcl`), and gave the same databases as before at both levels.
