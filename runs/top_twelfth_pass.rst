@@ -265,5 +265,7 @@ Not run or not checked
 - The routing budget (``make top-route-budget``) was not run again on top-53's
   floorplan; the specification's table comes from release-1, which has the
   same SRAM places.
-- The scan shift was not run on top-53's netlist; its clock-tree database
-  passes the sign-off's equivalence check.
+- Our scan shift (``make scan-shift-top`` with top-53n's final database and
+  the tile's final database) shifts all 25 chains through, 3,484 cycles as
+  traced; its clock-tree database passes the sign-off's equivalence check as
+  well. The four-state reset and flat timing checks were not run on it.

@@ -45,7 +45,7 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 - The tile and its Vt recovery ECO end in SIGNOFF PASS (28 checks each at commit 0aec759, and 27 and 28 in release-1, where the lock check has nothing to compare).
 - The top's function, equivalence, crossings, constraints and exceptions pass in release-1.
 - The floorplan, Vt and scan targets of both levels pass in release-1, and the scan shift runs through every chain (3 in the tile, 25 in the top).
-- The clock-tree stage's scan restitch keeps the logic since commit cfdf848: the sign-off's equivalence check passes on the routed tops top-51n and top-53n, and all 25 chains of top-51's clock-tree netlist shift through in our own test.
+- The clock-tree stage's scan restitch keeps the logic since commit cfdf848: the sign-off's equivalence check passes on the routed tops top-51n and top-53n, and all 25 chains of top-53n's final netlist (and of top-51's clock-tree netlist) shift through in our own test.
 
 ### Open
 
@@ -74,6 +74,6 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make handoff` | writes the views of the Vt-recovered tile and the product top to `build/handoff`, with a manifest and a read-back check |
 | `make ci` | the test command, which `.ci/run` calls on every landing |
 
-CI passed 7 of 7 steps on commit 2070a64 in a fresh clone with an empty HOME, in 8 min 47 s.
+CI passed 7 of 7 steps on commit 241ce20 in a fresh clone with an empty HOME, in 7 min 57 s.
 
 A top whose route still has violations reaches GDS only with `ROUTE_VIOLATIONS_ALLOWED=1`, and `DETAIL_ROUTE_ITERATIONS=N` bounds the router. Every stage writes its database in `build/`, which should be a link to a large disk. `runs/README.rst` holds the table of runs and the index of the records, and `runs/history.rst` has the release's history, our own checks and the stage targets.
