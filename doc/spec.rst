@@ -963,8 +963,11 @@ router cleared the rest: its 2,184 violations stand in that corner (1,634 at x
 = 0 to 10 um and y = 120 to 160 um) and in the north band beside it (393),
 and the west fence is clean. The north row alone one pitch east (top-54)
 relieved that corner but moved the overflow over the south rows of the last
-column, as run top-31 had. The north-west corner of the input strip is the
-routing item left.
+column, as run top-31 had. Top-53's own guides, read by ``make
+top-route-budget``, put 189 nets on the input strip's 172 usable tracks at the
+north face of row 2 and 284 on channel 0's 288 there, and keep margin
+everywhere else. The north-west corner of the input strip is the routing item
+left.
 
 Power
 -----

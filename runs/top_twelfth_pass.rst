@@ -262,10 +262,28 @@ Not run or not checked
   differ by the thread count too, not only by the arrangement; each was run
   once. Top-52 and top-54 were judged at the global route alone.
 - The DRC deck ran on 256 of the 1,280 windows in each run.
-- The routing budget (``make top-route-budget``) was not run again on top-53's
-  floorplan; the specification's table comes from release-1, which has the
-  same SRAM places.
+- The routing budget (``make top-route-budget``) ran on top-53's global route
+  alone, after the runs above (below).
 - Our scan shift (``make scan-shift-top`` with top-53n's final database and
   the tile's final database) shifts all 25 chains through, 3,484 cycles as
   traced; its clock-tree database passes the sign-off's equivalence check as
   well. The four-state reset and flat timing checks were not run on it.
+
+Routing budget of top-53
+------------------------
+
+``make top-route-budget`` on top-53's globally routed database and guides
+gives, on the horizontal cuts (usable tracks / nets whose guides cross):
+
+.. code-block:: text
+
+   cut                      input strip      column 0     channel 0      column 1
+   row 2 south face             175/150        210/103       291/245       209/111
+   row 2 north face             172/189        210/158       288/284       209/134
+   row 0 south face             173/160        210/86        291/186       209/68
+
+The north face of row 2 in the input strip is over by 10% and channel 0 there
+keeps 1%, as release-1's guides showed (205 on 172 and 306 on 288); every
+segment of the vertical cuts keeps margin. This is the corner that holds
+top-53n's violations.
+
