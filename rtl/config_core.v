@@ -3,7 +3,7 @@
 // held word set update the core copy, the live values are captured, a load
 // command is issued for every tap concerned and the acknowledge rises. The held
 // word set is copied into core registers at the end of A, so every path from
-// the held set ends on a register beside it with no logic in between, and the
+// the held set ends on a register beside it through its reset alone, and the
 // delay is converted to word, offset and fraction from the copy in cycle A + 1.
 
 `include "ffe_params.vh"
@@ -80,11 +80,13 @@ module config_core (
     end
 
     // Snapshot of the live values
+    // The APB side may sample the snapshot at any pclk edge of a handshake, also one
+    // that a core reset overtakes, so it changes in cycle A alone and has no reset.
     wire snapshot_clk;
 
     clock_gate snapshot_gate (
         .clk(clk),
-        .enable(apply | core_reset),
+        .enable(apply),
         .test_enable(scan_en),
         .gated_clk(snapshot_clk)
     );
@@ -175,12 +177,21 @@ module config_core (
             end
 
             always @(posedge command_clk) begin
-                command_enable_written <= mask_tap_ctrl;
-                command_delay_written <= mask_delay;
-                command_gain_written <= mask_gain;
-                command_enable <= held_enable[tap];
-                command_gain <= held_gain[8 * tap +: 8];
-                command_delay <= held_delay[17 * tap +: 17];
+                if (core_reset) begin
+                    command_enable_written <= 1'b0;
+                    command_delay_written <= 1'b0;
+                    command_gain_written <= 1'b0;
+                    command_enable <= 1'b0;
+                    command_gain <= 8'd0;
+                    command_delay <= 17'd0;
+                end else begin
+                    command_enable_written <= mask_tap_ctrl;
+                    command_delay_written <= mask_delay;
+                    command_gain_written <= mask_gain;
+                    command_enable <= held_enable[tap];
+                    command_gain <= held_gain[8 * tap +: 8];
+                    command_delay <= held_delay[17 * tap +: 17];
+                end
             end
 
             // Delay conversion in A + 1

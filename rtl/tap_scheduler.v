@@ -50,7 +50,11 @@ module tap_scheduler #(
     localparam integer NUM_TAPS = `FFE_NUM_TAPS;
     localparam integer SLOTS = NUM_TAPS + 3;
     localparam [31:0] WORD_MIN = 14 + NUM_TAPS;
-    localparam [31:0] WORD_MAX = 64 * NUM_TAPS + 11;
+    // At three taps the 17-bit delay registers cap the delay below the buffer's limit.
+    localparam [31:0] BUFFER_MAX = 48 * (64 * NUM_TAPS + 12) - 2;
+    localparam [31:0] DELAY_MAX = (BUFFER_MAX > 8191) ? 8191 : BUFFER_MAX;
+    localparam [31:0] WORD_MAX = DELAY_MAX / 48;
+    localparam [31:0] OFFSET_MAX = DELAY_MAX % 48;
     localparam [31:0] AGE_RESET = NUM_TAPS + 3;
     localparam integer WORDS = SLOTS + 2;
     localparam [31:0] TAPS = NUM_TAPS;
@@ -186,7 +190,7 @@ module tap_scheduler #(
     assign offset_is_46 = offset == 6'd46;
     assign offset_is_47 = offset == 6'd47;
     assign at_min = (word == WORD_MIN[7:0]) & offset_is_1;
-    assign at_max = (word == WORD_MAX[7:0]) & offset_is_46;
+    assign at_max = (word == WORD_MAX[7:0]) & (offset == OFFSET_MAX[5:0]);
 
     // Ages of the outcomes
     // Only a rise from offset 46 and a fall from offset 47 change the age.
