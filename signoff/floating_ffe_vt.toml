@@ -120,13 +120,13 @@ reason = "ack and req of the four-phase configuration handshake, each through a 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_control.core_reset_sync.stage1", "u_control.registers.core_reset_sync.stage1"]
-reason = "the core reset, asserted at once and released through a synchronizer on clk, and seen by the APB side through a synchronizer on pclk"
+reason = "the core reset, sampled by two plain flops on clk, so it is asserted and released synchronously and acts only while clk runs, and seen by the APB side through a synchronizer on pclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_control.apb_reset_sync.stage1"]
-reason = "the APB reset, asserted at once and released through a synchronizer on pclk"
+reason = "the APB reset, sampled by two plain flops on pclk, so it is asserted and released synchronously and acts only while pclk runs"
 
 [[crossing]]
 scheme = "qualified"
@@ -149,7 +149,7 @@ from = [
     "u_control.configuration.snapshot_gain",
     "u_control.configuration.snapshot_delay",
 ]
-reason = "the snapshot of the live gains and delays on clk, taken with ack and stable by the edge at which the synchronized ack rises, copied on the edges of REQ"
+reason = "the snapshot of the live gains and delays on clk, taken in cycle A alone (it has no reset, so a core reset leaves it as it is), stable from the edge at which the synchronized ack rises to the next handshake, copied on the edges of REQ"
 
 # Ports that the register map leaves unused (doc/interface.rst, Registers)
 [[allow]]

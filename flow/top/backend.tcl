@@ -412,6 +412,24 @@ proc sram_hold_summary {} {
     return $lines
 }
 
+# Hold of the chain links into the tiles
+# A link without a hold path is reported as untimed, which is a fault of the constraints.
+proc tile_scan_hold_summary {} {
+    set lines {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins {u_tile*/scan_in[*]}] {get_full_name $pin}]] {
+        foreach corner {slow fast} {
+            set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $corner] 0]
+            if {$path eq ""} {
+                lappend lines "Tile scan input hold at $corner: $pin untimed"
+            } else {
+                lappend lines [format "Tile scan input hold at %s: %s from %s, %s ps" $corner $pin \
+                    [get_full_name [[[$path path] start_path] pin]] [picoseconds [$path slack]]]
+            }
+        }
+    }
+    return $lines
+}
+
 # Signal nets of more than one pin that have no wires
 proc unrouted_nets {} {
     set unrouted {}

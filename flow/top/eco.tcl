@@ -104,15 +104,16 @@ set function_hold [slack_summary]
 # open, OpenSTA passes no clock edge through the gates, so the gated registers go
 # untimed, and the port budgets then count from the mean arrival of the other
 # registers, 19 ps earlier at FF on top-17: 279 input paths missed hold by up to
-# 25.7 ps in this mode alone. The sign-off times the gated registers, and its hold
-# in shift equals that in function. The ports keep their functional budgets in
-# shift and were repaired above, so their hold is cut for this repair, where delay
-# on them would cost setup in function. The tiles' scan inputs, cut in function,
-# are timed here. Taking the cut away again also takes the function's own hold cut
-# from the reset ports, which reading the function constraints back restores.
+# 25.7 ps in this mode alone. The gated registers' chain links, the hops into the
+# tiles among them, are timed for hold in function alone, which repaired them above.
+# The ports keep their functional budgets in shift and were repaired above, so their
+# hold is cut for this repair, where delay on them would cost setup in function.
+# The setup cut on the tiles' scan inputs in function is taken away here. Taking it
+# away also takes the function's own hold cut from the reset ports, which reading
+# the function constraints back restores.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set tile_scan_inputs [get_pins {u_tile*/scan_in[*]}]
-unset_path_exceptions -through $tile_scan_inputs
+unset_path_exceptions -setup -through $tile_scan_inputs
 read_sdc flow/top/shift.sdc
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]

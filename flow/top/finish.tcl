@@ -162,4 +162,4 @@ foreach net {VDD VSS} {
 set antenna_nets [check_antennas -report_file $report_dir/final_antennas.rpt]
 write_stage_report final [concat \
     [list "Bumps: [join $bump_counts {, }]" "Nets with antenna violations: $antenna_nets"] \
-    $drop_lines [sram_hold_summary] [skew_summary slow] [skew_summary fast]]
+    $drop_lines [sram_hold_summary] [tile_scan_hold_summary] [skew_summary slow] [skew_summary fast]]

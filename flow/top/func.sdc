@@ -79,9 +79,12 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[24]}]
 
 # The chains enter every tile from a flop of the top that may stand the strip's
 # length away. A tile's chain takes scan_in only while scan_en is high, which this
-# mode holds low, but the tile's timing view carries no such condition, so these
-# hops are not timed here. The shift mode times them. Before the chains are
-# stitched the tiles' scan inputs are tied, and there is no path to cut.
+# mode holds low, but the tile's timing view carries no such condition, so the
+# setup of these hops is cut here and the shift mode times it. Their hold stays.
+# Many hops start at a flop behind one of the top's clock gates, which has no
+# clock in shift, so this mode is the only one that times their hold. The clock
+# and data paths are the same in both modes. Before the chains are stitched the
+# tiles' scan inputs are tied, and there is no path to cut.
 set tile_scan_inputs [get_pins {u_tile*/scan_in[*]}]
 set stitched 0
 foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $tile_scan_inputs] -filter "direction == output"] {
@@ -90,7 +93,7 @@ foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $tile_s
     }
 }
 if {$stitched} {
-    set_false_path -through $tile_scan_inputs
+    set_false_path -setup -through $tile_scan_inputs
 }
 
 # Scan data in function
@@ -106,11 +109,12 @@ if {$stitched} {
     set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
-# Asynchronous resets
-# Both resets may be asserted at any time and are released into each domain by two
-# flops, which need no hold check. Each port gets its own domain's clock only to
-# start its paths, and the wire from the port to the first flops is held to one
-# core period.
+# Reset ports
+# Each reset port is sampled by two plain flops of its own domain, so it is
+# asserted and released synchronously and acts only while its clock runs. The
+# first flop is a synchronizer and needs no hold check. Each port gets its own
+# domain's clock only to start its paths, and the wire from the port to the first
+# flops is held to one core period.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 903 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -16,7 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 # scan_en and test_mode are high for the whole shift: every flop takes its scan
 # input and every clock gate is open. OpenSTA passes no clock edge through a gate
-# held open this way, so the gated registers are timed in function by the flow.
+# held open this way, so the registers behind the gates have no clock here. The
+# function mode times the hold of their chain links, the hops into the tiles
+# included, on the same clock and data paths.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

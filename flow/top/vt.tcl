@@ -29,7 +29,7 @@ set vt_hold_margin $hold_margin
 # are read over them, and the function's constraints put them back.
 proc read_shift_constraints {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    unset_path_exceptions -through [get_pins {u_tile*/scan_in[*]}]
+    unset_path_exceptions -setup -through [get_pins {u_tile*/scan_in[*]}]
     unset_path_exceptions -setup -to [get_pins -hierarchical */SI]
     unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
     read_sdc flow/top/shift.sdc
