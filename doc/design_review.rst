@@ -22,8 +22,9 @@ First review
        words in one cycle and the queue runs dry, within 5 to 87 UI of descent
      - high
      - Queue of N + 3 slots (window, reserve word, N - 1 words of slack). A
-       fall from 48k + 1 to 48k is applied only if the new window is complete
-       in that cycle, otherwise the delay saturates above the boundary
+       fall by one UI is applied only if the tap stays secure at the lower
+       delay (the reserve rule), otherwise the integer delay holds with
+       fraction 0
      - ``model/schedule_test.py`` (exhaustive), ``drift_down``, ``adapt_cross``
    * - The LMS adapts on words a tap did not contribute to (buffer still
        filling, tap disabled, stale regressors after an unfreeze)
@@ -34,9 +35,10 @@ First review
      - ``wraparound`` (enable during fill), ``unfreeze``, four-state reset run
    * - A closed clock gate keeps its flops out of their synchronous reset
      - high
-     - Every gate opens while its domain's reset is asserted and for loads,
-       and a tile's per-tap gate stays open until a cleared contribute bit has
-       reached the last stage
+     - Every gate whose flops reset opens while its domain's reset is
+       asserted and for loads (the snapshot has no reset and changes in cycle
+       A alone), and a tile's per-tap gate stays open until a cleared
+       contribute bit has reached the last stage
      - four-state reset run, ``reset_apb`` (reads every register back)
    * - Integer delay and fraction of one word taken from different updates
      - high

@@ -5,8 +5,9 @@ The macro is one receive lane's floating-tap FFE. It is placed once per lane as
 a strip of 794.016 by 158.760 um (5:1), whose long north and south sides face
 the neighboring lanes and carry no pins. ADC and main-path samples enter at
 the west edge, which faces the die edge, and results, error signs, APB and scan
-use the east edge. Every data port is registered right at its edge, so the
-lane's logic sees flop-to-flop paths with the budgets below. Inside, eight
+use the east edge. Every sample, result and error port is registered at its
+edge. The APB outputs follow ``apb_psel`` and ``apb_penable`` within the cycle,
+so the APB budgets also time a path through the macro. Inside, eight
 hardened ``farrow_tile`` copies stand in one row between the two ends, and the
 twelve ``fakeregfile_64x64`` macros of the sample buffer stand in the west end.
 
@@ -127,12 +128,11 @@ The arrivals of ``clk`` come from the top's finish report of release-1. The
 timing views hold the insertion of both clocks in their arcs, so the chip's
 tree needs no figure from this table to time the ports. Derates are 5% early
 and late at both corners, and 10% on the SRAMs, which have a typical view
-only. The two clocks are asynchronous, and the macro needs no phase or
-frequency relation between them. In shift both run at 10 ns.
+only. The two clocks are asynchronous, within the ratio that the
+specification's Clocks section sets. In shift both run at 10 ns.
 
-``rst_n`` (west) and ``presetn`` (east) are active low. Each may be asserted at
-any time, without a clock, and is released inside through a two-flop
-synchronizer in its own domain. The chip must hold each one for at least the
+``rst_n`` (west) and ``presetn`` (east) are active low. Each is sampled inside
+by two flops of its own domain. The chip must hold each one for at least the
 minimum length in the Reset table of the interface document, which covers the
 synchronizers of both domains. The SDCs bound the wire from each reset port to
 its first flops to one core period (903 ps) and check no hold there, so the

@@ -93,15 +93,16 @@ D_MIN is 769 and D_MAX is 6,718 at N = 2. A clipped or limited value is what
 reads back. DELAY_LIVE and GAIN_LIVE return the snapshot that the core takes
 when it serves the read (see the specification). STATUS.CORE_READY is 1 when
 the core is out of reset and its configuration has been replayed.
-STATUS.BUSY is 1 while a handshake is open.
+STATUS.BUSY is 1 while the APB side is in REQ or DROP.
 
 Access rules
 ~~~~~~~~~~~~
 
 The APB side follows the usual two-phase protocol. ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are meaningful only in an access phase
-(``apb_psel`` and ``apb_penable`` high), and ``apb_prdata`` and
-``apb_pslverr`` are 0 outside the completing cycle.
+(``apb_psel`` and ``apb_penable`` high). ``apb_pslverr`` is 0 outside the
+completing cycle, and ``apb_prdata`` is 0 except in the completing cycle of a
+read without ``apb_pslverr``.
 
 - A read of CTRL, STATUS or a tap's RW register completes in its first access
   cycle with the register's value.
@@ -135,15 +136,17 @@ APB read of DELAY_LIVE and an LMS update          The snapshot is the value at
 Two APB accesses                                  Served one at a time, in APB
                                                   order (APB has one master).
 Core reset and an open handshake                  The access ends with
-                                                  ``apb_pslverr``; the replay
-                                                  follows the reset.
+                                                  ``apb_pslverr``, unless
+                                                  ``ack_s`` was seen first; the
+                                                  replay follows the reset.
 APB reset and an open handshake                   Aborted on the APB side. The
                                                   core may already have applied
                                                   it; the register keeps its
                                                   default.
-A tap's delay falls across a word boundary        Applied only if the new window
-without its reserve                               is complete, else the delay
-                                                  saturates above the boundary.
+A tap's delay falls without its reserve           Applied only if the tap stays
+                                                  secure (specification, Reserve
+                                                  rule); else the integer delay
+                                                  holds with fraction 0.
 ================================================  ===============================
 
 Reset
@@ -152,16 +155,20 @@ Reset
 ========  ==============  ===============================================
 Reset     Minimum length  Effect
 ========  ==============  ===============================================
-rst_n     40 ns           core cleared, taps disabled, ``out_valid`` low;
+rst_n     4 pclk periods  core cleared, taps disabled, ``out_valid`` low;
                           APB side replays its configuration afterwards
-presetn   40 ns           APB registers to defaults, open handshake
+presetn   4 pclk periods  APB registers to defaults, open handshake
                           aborted, core keeps running
-both      40 ns           both of the above; the replay sends defaults
+both      4 pclk periods  both of the above; the core starts from the
+                          register defaults
 ========  ==============  ===============================================
 
+Each reset must be held low for at least four ``pclk`` periods (40 ns at
+10 ns) while both clocks run.
+
 In test mode (``test_mode`` high, changed only while both resets are held)
-each internal reset follows its port directly, so cycle 0 is the first cycle
-in which ``rst_n`` is seen high at a rising ``clk`` edge.
+each internal reset follows its port directly, so cycle 0 is the cycle that
+ends at the first rising ``clk`` edge at which ``rst_n`` is high.
 
 An access in the first APB cycle after ``presetn`` ends is served normally
 once the handshake is idle. An access that needs the core in the first cycles

@@ -114,32 +114,11 @@ Pipeline
 --------
 
 Both latencies are fixed. ``out_data`` in cycle W + 5 holds output word W,
-which combines ``main_data`` of cycle W with ADC samples that entered at most
-19 cycles before it leaves.
+which combines ``main_data`` of cycle W with ADC samples that entered at least
+19 + N cycles before it leaves (21 at N = 2), N cycles more than the
+requirements allow, because D_MIN adds the queue's read lead and reserve to the
+14 cycles between the paths (see Legal delays).
 
-Edge   Floating path                                Main path                Place
-=====  ===========================================  =======================  =============
-F1     ADC input register                                                    top, west
-F2     buffer write                                                          top
-F3     buffer read, scheduler state and set                                  top
-F4     word queue                                                            top
-F5     rotated window with fraction, gain, valid                             top
-F6     transport register                                                    top, channel
-F7     tile window register                                                  tile
-F8     Farrow coefficients                                                   tile
-F9     Horner step 1                                                         tile
-F10    Horner step 2                                                         tile
-F11    Horner step 3 (y)                                                     tile
-F12    gain product                                                          tile
-F13    product rounded to 12 bits                                            tile
-F14    tap sum                                                               tile
-F15    held                                         M1 main input register   top, west
-F16    held                                         M2 tile main register    tile
-F17    add main sample                              M3                       tile
-F18    saturate into the tile output register       M4                       tile
-F19    output register                              M5                       top, east
-=====  ===========================================  =======================  =============
-=======
 =====  ===========================================  ======================  =============
 Edge   Floating path                                Main path               Place
 =====  ===========================================  ======================  =============
@@ -340,7 +319,7 @@ four points of the phase and fraction f:
   - n1 = -2 p0 - 3 p1 + 6 p2 - p3, c1 = (683 n1 + 8) >>> 4
   - c0 = 256 p1
 
-  683/16 is 256/6 to 0.05%, so c3 and c1 are n3/6 and n1/6 rounded to Q.8.
+  683/16 is 256/6 to 0.05%, so c3 and c1 are within 0.05% of n3/6 and n1/6.
 - F9: t2 = c2 + ((c3 f) >>> 4)
 - F10: t1 = c1 + ((t2 f) >>> 4)
 - F11: y = c0 + ((t1 f) >>> 4)
@@ -414,7 +393,8 @@ Accumulators
 
 The gain accumulator saturates at the 16-bit range and the gain is its top
 byte, truncated. The delay accumulator holds D x 4096 and saturates at
-[D_MIN x 4096, (D_MAX + 1) x 4096 - 1], and at the reserve rule. In the RTL
+[D_MIN x 4096, (D_MAX + 1) x 4096 - 1], and at the reserve rule. At N = 3 its
+upper bound is the delay registers' cap, 8,192 x 4096 - 1. In the RTL
 the integer part is kept as word and offset (dw, dr), so no division is
 needed in the loop.
 
@@ -449,17 +429,20 @@ TAP_CTRL       enable, freeze; load count bumps; an enable   freeze end of A;
                rising mutes the tap                          load A + 3
 DELAY_INIT     delay accumulator loaded, tap muted           A + 3
 GAIN_INIT      gain accumulator loaded with g x 256          A + 3
-STEP           mu_g and mu_d; load count bumps               end of A
+STEP           mu_g and mu_d; load count bumps               end of A;
+                                                             load A + 3
 =============  ============================================  =============
 
 The held word set is copied into core registers at the end of A, and the
 load commands are formed from that copy in A + 1, so every path from the
 ``pclk`` registers ends on a core register close to them, with no logic
-between. "A + 3" means the load is step 1 of the scheduler in cycle A + 3, so
-output word A + 16 is the first to use the loaded values. Because
-every write bumps the tap's load count, updates computed from words latched
-before the write are dropped, and the changed error latency, phase and steps
-take effect before any update with the new tag is applied.
+between but that register's reset. "A + 3" means the load is step 1 of the
+scheduler in cycle A + 3, so output word A + 16 is the first to use the loaded
+values. Because every write bumps the tap's load count, updates computed from
+words latched before the write are dropped, and the changed error latency,
+phase and steps take effect before any update with the new tag is applied.
+Updates applied in A + 1 and A + 2 are formed with the old error latency,
+phase, step sizes and freeze.
 
 The snapshot taken in cycle A holds the accumulators as they were at the start
 of cycle A - 2. The APB side copies the snapshot into ``pclk`` registers on
@@ -496,10 +479,9 @@ At the rising edge that ends the cycle:
 - else in DROP with ``ack_s`` low, the state becomes IDLE.
 
 An APB reset puts the state in DROP and loads the replay flag from
-``crst_s``. It clears the ``ack`` synchronizer but not the core-reset
-synchronizer, so an APB reset alone starts no replay, and resets of both
-domains that overlap end with a replay of the defaults. The core side resets
-``ack`` and its request synchronizer with the core.
+``crst_s``. It clears neither synchronizer, so an APB reset alone starts no
+replay. The core side resets ``ack`` and its request synchronizer with the
+core.
 
 Reset
 -----
@@ -507,11 +489,11 @@ Reset
 Each reset port is sampled by two plain flops in its own domain, so both
 edges of the internal reset are synchronous, and every other flop resets
 synchronously. In test mode the internal resets follow their ports. Every
-clock gate is open while its domain is in reset.
+clock gate but the snapshot's is open while its domain is in reset.
 
 A core reset alone (``rst_n``) clears the scheduler, queues, LMS state, the
 alignment delay, the fill count, the core's configuration copy (all taps
-disabled), the macros' read enables and the main-path valid pipeline, so
+disabled, every field at its register default), the macros' read enables and the main-path valid pipeline, so
 ``out_valid`` falls. The scheduler leaves reset in the state that read cycle 0
 leaves, since its first cycle prepares read cycle 1. The APB registers keep
 their values. The APB side sees the core reset through its own synchronizer,
@@ -527,9 +509,9 @@ since only written fields are applied, later writes change nothing else.
 
 Cycle 0 is the first cycle in which the core is out of reset, which is the
 first cycle in which the second ``rst_n`` flop holds 1. ``out_valid`` is high
-from cycle 5 on. Each reset must be held low for at least 40 ns (four
-``pclk`` periods), which covers the synchronizers of both domains and the
-APB side's detection of a core reset.
+from cycle 5 on. Each reset must be held low for at least four ``pclk``
+periods (40 ns at 10 ns) while both clocks run, which covers the synchronizers
+of both domains and the APB side's detection of a core reset.
 
 Clocks
 ------
@@ -542,7 +524,8 @@ clk       0.903 ns   samples, buffer, scheduler, tiles, LMS, core side of the
 pclk      10 ns      APB register file, APB side of the handshake
 ========  =========  =======================================================
 
-The clocks are asynchronous. Signals cross only through the request and
+The clocks are asynchronous, and ``clk`` must run at least three times as
+fast as ``pclk``. Signals cross only through the request and
 acknowledge synchronizers, the core-reset synchronizer, and the held word set
 and snapshot, which are stable while they are sampled.
 
@@ -555,9 +538,11 @@ Clock gates (``clock_gate``, an ICG cell with a test enable) stop the clock of
 registers that change only on a contributing word, a load or a write. The test
 enable of every gate is the ``scan_en`` port, so in function mode a gate passes
 a rising edge exactly when its enable is high before that edge. The flops behind
-a gate reset synchronously, so every gate is also open in each cycle of its
-domain's reset. A gate is open at the end of cycle c in the cases that the table
-gives, and closed at every other edge.
+a gate reset synchronously, so every gate but the snapshot's is also open in each
+cycle of its domain's reset. The snapshot has no reset and changes in cycle A
+alone, because the APB side may copy it at any ``pclk`` edge of a handshake that
+a core reset overtakes. A gate is open at the end of cycle c in the cases that
+the table gives, and closed at every other edge.
 
 =================  ==========================  ====================================
 Gate               Clocks                      Open at the end of cycle c when
@@ -568,8 +553,9 @@ tile pipeline      F8 to F13 of tap i in one   a contributing word of tap i ente
 accumulator        delay and gain              a load or an LMS update for tap i
                    accumulators of tap i       arrives in cycle c, or the core is
                                                in reset
-command, snapshot  load command fields and     c is cycle A of a handshake, or the
-                   snapshot                    core is in reset
+command            load command fields         c is cycle A of a handshake, or the
+                                               core is in reset
+snapshot           snapshot                    c is cycle A of a handshake
 APB bank           one register of the map     the handshake of a write to that
                    (4 N + 1 banks)             register ends at that ``pclk`` edge,
                                                or the APB side is in reset

@@ -574,14 +574,12 @@ class Apb:
         known = defined or in_reset == 0
         self.output = (1 if (defined and access) else 0, 1 if known else 0, pready, pslverr, prdata)
 
-        # Edge. The APB reset clears the ack synchronizer but not the core-reset
-        # synchronizer, and loads the replay flag from it, so resets of both domains
-        # end with a replay of the defaults while an APB reset alone starts none.
+        # Edge. The APB reset clears neither synchronizer and loads the replay flag
+        # from the core-reset one, so an APB reset alone starts no replay.
         if in_reset == 0:
             self.state = DROP
             self.replay = None if crst is None else crst
             self.registers = default_registers(self.taps)
-            self.ack_sync = [0, 0]
         elif in_reset is None or self.state is None:
             self.state = None
         else:
@@ -608,7 +606,7 @@ class Apb:
                 self.replay = 0
             elif self.state == DROP and ack_seen == 0:
                 self.state = IDLE
-            self.ack_sync = [ack, self.ack_sync[0]]
+        self.ack_sync = [ack, self.ack_sync[0]]
         self.core_reset_sync = [None if rst_n is None else 1 - rst_n, self.core_reset_sync[0]]
         self.reset_sync = [presetn, self.reset_sync[0]]
         return self.output

@@ -161,8 +161,8 @@ module apb_regfile (
     assign finish = ~apb_reset & ~core_in_reset & handshake_done;
     assign request = state_request;
 
-    // An APB reset leaves the replay flag set while the core is in reset too,
-    // so that resets of both domains end with a replay of the defaults.
+    // An APB reset loads the replay flag from the core-reset synchronizer, so an
+    // APB reset alone starts no replay.
     always @(posedge pclk) begin
         if (apb_reset) begin
             state_request <= 1'b0;
