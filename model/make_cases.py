@@ -789,9 +789,20 @@ def run_unfreeze(nudges):
 
 
 def run_saturation(nudges):
-    lines = 1800
+    lines = 2720
+
+    # Latency tail: from line 1800 the main path is silent and the ADC carries a
+    # full-scale word every 61 lines, zero elsewhere, so the first output word that
+    # each one changes stands out in the expected vectors. 61 is odd, so the words
+    # fall in both banks.
+    quiet = 1800
+    pulses = range(2350, 2700, 61)
 
     def adc(line, rng):
+        if line >= quiet:
+            if line in pulses:
+                return [-128 if pulses.index(line) % 2 else 127] * WORD
+            return [0] * WORD
         segment = (line // 40) % 5
         if segment in (1, 2):
             return [-128] * WORD
@@ -803,7 +814,11 @@ def run_saturation(nudges):
 
     reflections = [(ramp([(0, 16 * 900), (1000, 16 * 900), (1001, 16 * 760)]),
                     ramp([(0, 0), (1000, 0), (1001, -200)]))]
-    channel = Channel(lines, 21, reflections, adc_override=adc, main_level=120, main_noise=40)
+    channel = Channel(quiet, 21, reflections, adc_override=adc, main_level=120, main_noise=40)
+    for line in range(quiet, lines):
+        channel.adc.append(adc(line, None))
+        channel.main.append([0] * WORD)
+        channel.target.append([0] * WORD)
 
     def program(run):
         yield from run.power_up()
@@ -823,16 +838,31 @@ def run_saturation(nudges):
         yield from run.write(gain_init(0), 0x80)
         yield from run.write(step(0), 255 | 511 << 16)
         yield from run.write(tap_ctrl(0), 1)
-        while True:
+        while run.drive_time(run.line) < run.sim.clk_drive_time(quiet):
             yield from run.cycles(150)
             yield from run.read(gain_live(0))
+            yield from run.read(delay_live(0))
+
+        # Tap 0 frozen at D_MIN (a delay of 0 is clipped to it) with gain 127
+        yield from run.checkpoint("latency")
+        yield from run.write(tap_ctrl(0), 3)
+        yield from run.write(delay_init(0), 0)
+        yield from run.write(gain_init(0), 127)
+        yield from run.read(delay_live(0))
+        ready = run.clk_line_at(run.drive_time(run.line))
+        if ready > pulses[0] - 40:
+            raise AssertionError("saturation: tap 0 is set in clk line %d, too close to the first"
+                                 " latency word in line %d" % (ready, pulses[0]))
+        while True:
+            yield from run.cycles(200)
             yield from run.read(delay_live(0))
     def direction(line):
         return -1 if 1500 <= line < 1650 else 0
 
     return Run("saturation", lines, 21, channel, program, nudges, err_probability=1.0,
                err_policy=steer(0, direction),
-               note="gains of -128 on samples of -128, outputs saturating both ways, accumulator limits")
+               note="gains of -128 on samples of -128, outputs saturating both ways, accumulator limits;"
+                    " then tap 0 frozen at D_MIN on isolated full-scale ADC words over a silent main path")
 
 
 def run_latency_phase(nudges):
