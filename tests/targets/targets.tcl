@@ -233,60 +233,11 @@ if {$unmodelled} {
 result [expr {!$unmodelled && $leakage > 0}] "TT leakage" $detail
 
 # Latency
-# The bench prints no latency. The main path is measured from the vectors it checks,
-# as the delay from main_data to out_data while no tap contributes; a stimulus line
-# is presented in its own cycle and an expected line holds the output of the next.
-# The floating path adds the distance from the newest ADC word that a window can use
-# to the main word, which the reference model fixes as D_MIN = 48 (14 + N) + 1 UI.
+# The bench prints no latency, so both figures are read from the vectors that it
+# checks, with its verdict beside them.
 if {$level ne $tile_master} {
-    proc file_text {path} {
-        set channel [open $path]
-        set text [read $channel]
-        close $channel
-        return $text
-    }
-    proc hex_lines {path} {
-        return [lsearch -all -inline -not -glob [split [string trim [file_text $path]] \n] //*]
-    }
-    set case tests/cases/workload
-    set stimulus [hex_lines $case/stim_clk.hex]
-    set expected [hex_lines $case/expect_clk.hex]
-    set matches {}
-    for {set delay 0} {$delay < 12} {incr delay} {
-        set count 0
-        for {set line $delay} {$line < [llength $expected]} {incr line} {
-            set output [lindex $expected $line]
-            if {[string index $output 0] eq "3" && [string range $output 1 end] eq [string range [lindex $stimulus [expr {$line - $delay}]] 13 132]} {
-                incr count
-            }
-        }
-        lappend matches $count
-    }
-    set best [lsearch -exact $matches [tcl::mathfunc::max {*}$matches]]
-    set unique [expr {[llength [lsearch -all -exact -not $matches 0]] == 1}]
-    set main_latency [expr {$best + 1}]
-
-    if {![regexp {FFE_NUM_TAPS\s+([0-9]+)} [file_text rtl/ffe_params.vh] -> taps]} {
-        error "no FFE_NUM_TAPS in rtl/ffe_params.vh"
-    }
-    set delay_min [exec python3 -c "import sys; sys.path.insert(0, 'model'); import ffe_model; print(ffe_model.delay_min($taps))"]
-    set floating_latency [expr {($delay_min - 1) / 48 - $taps + $main_latency}]
-
-    set bench "no bench report $bench_report"
-    set bench_passed 0
-    if {[file isfile $bench_report]} {
-        set report [file_text $bench_report]
-        set bench "bench check not in $bench_report"
-        if {[regexp {"bench":\s*\{\s*"status":\s*"([a-z]+)"} $report -> status]} {
-            set bench_passed [expr {$status eq "pass"}]
-            set bench "bench $status in $bench_report"
-        }
-    }
-    set measured [expr {$unique && $bench_passed}]
-    result [expr {$measured && $main_latency == 5}] "main latency" \
-        "$main_latency cycles ([lindex $matches $best] lines of $case, [expr {$unique ? "no other delay fits" : "other delays fit too"}]), $bench, at most 5"
-    result [expr {$measured && $floating_latency <= 19}] "floating latency" \
-        "$floating_latency cycles (D_MIN $delay_min UI at N = $taps, plus the main path), $bench, at most 19"
+    source tests/targets/latency.tcl
+    latency_results $latency_isolated $bench_report
 }
 
 finish $title
