@@ -368,7 +368,7 @@ TOP_SIGNOFF_OUT ?= build/signoff/floating_ffe
 BENCH_REPORT ?= $(TOP_SIGNOFF_OUT)/report.json
 
 .PHONY: check-netlists check-views scan-shift-tile scan-shift-top scan-shift-selftest flat-timing \
-	flat-timing-dry flat-timing-selftest targets targets-selftest checks
+	flat-timing-dry flat-timing-selftest targets targets-selftest latency latency-selftest checks
 
 # Netlists without taps, and parasitics estimated from placement for the dry run
 check-netlists:
@@ -455,6 +455,33 @@ targets-selftest:
 		> $(CHECKS)/targets_vt_swapped.log 2>&1; then \
 		echo "targets check passed a tile under the RVT share"; exit 1; fi
 	grep 'FAIL  RVT share' $(CHECKS)/targets_vt_swapped.log
+
+# Latencies alone, from the bench's vectors and its report, without a database
+LATENCY := tclsh tests/targets/latency.tcl
+LATENCY_CASE := tests/cases/saturation
+
+latency:
+	$(LATENCY) $(LATENCY_CASE) $(BENCH_REPORT)
+
+# The check must pass a copy of the case moved to 19 cycles, and reject one at 20, one
+# whose output words stay zero, one with a line cut short, a missing case and a
+# missing bench report.
+define latency_rejects
+	if $(LATENCY) $(1) > $(CHECKS)/latency_$(2).log 2>&1; then echo "latency check passed $(3)"; exit 1; fi
+	grep '^FAIL  floating latency: $(4)' $(CHECKS)/latency_$(2).log
+endef
+
+latency-selftest:
+	mkdir -p $(CHECKS)
+	for change in 19 20 none cut; do \
+		tclsh tests/targets/latency_copy.tcl $(LATENCY_CASE) $$change $(CHECKS)/latency_$$change || exit 1; done
+	$(LATENCY) $(CHECKS)/latency_19 > $(CHECKS)/latency_19.log 2>&1
+	grep '^PASS  floating latency: 19 cycles' $(CHECKS)/latency_19.log
+	$(call latency_rejects,$(CHECKS)/latency_20,20,20 cycles,20 cycles)
+	$(call latency_rejects,$(CHECKS)/latency_none,none,a case without changed outputs,not measured: the ADC word of line [0-9]* changes no output)
+	$(call latency_rejects,$(CHECKS)/latency_cut,cut,a line cut short,not measured: line [0-9]* of .* is not 121 hex digits)
+	$(call latency_rejects,$(CHECKS)/no_such_case,missing,a missing case,not measured: $(CHECKS)/no_such_case/params.hex not found)
+	$(call latency_rejects,$(CHECKS)/latency_19 $(CHECKS)/no_such_report.json,no_report,without a bench report,19 cycles .*no bench report)
 
 checks: scan-shift-tile scan-shift-top flat-timing targets
 
