@@ -13,7 +13,8 @@ The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput | 48 samples a cycle | 48 | release-1 | 598ca16 |
-| Function | bit-exact against the model, latency 19 and 5 cycles | 12 of 12 bench runs pass, 19 and 5 cycles | release-1 | 598ca16 |
+| Function | bit-exact against the model | 12 of 12 bench runs pass | release-1 | 598ca16 |
+| Latency | floating path 19 cycles, main path 5 | floating path 21 cycles at D_MIN (769 UI), main path 5, measured on the bench's vectors (`make latency`) | latency | cc3544d |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, tile 100% and 100% | release-1 | 598ca16 |
 | Mutants, top | 85% of all, 70% in control | 25 of 30 (83.3%), control 20 of 20 | so_mut | 2fc792b |
 | Mutants, tile | 85% of all, 70% in control by the top's bench at a release | 29 of 30, control 15 of 20 with the tile's own bench and 12 of 20 by the top's bench | release-1 | 598ca16 |
