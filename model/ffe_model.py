@@ -15,6 +15,12 @@ def delay_max(taps):
     return WORD * (64 * taps + 12) - 2
 
 
+def delay_high(taps):
+    """Largest delay accumulator value. At N = 3 the 17-bit delay registers, not the
+    buffer, set it, at 8,191 15/16 UI."""
+    return min((delay_max(taps) + 1) * 4096, (1 << 17) * 256) - 1
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -164,7 +170,7 @@ def write_field(taps, registers, name, tap, data):
         fields["enable"] = data & 1
         fields["freeze"] = (data >> 1) & 1
     elif name == "delay_init":
-        fields["delay"] = clamp(data & 0x1FFFF, 16 * delay_min(taps), 16 * delay_max(taps) + 15)
+        fields["delay"] = clamp(data & 0x1FFFF, 16 * delay_min(taps), delay_high(taps) >> 8)
     elif name == "gain_init":
         fields["gain"] = data & 0xFF
     elif name == "step":
@@ -206,7 +212,7 @@ class Core:
         self.taps = taps
         self.read_ahead_when_muted = read_ahead_when_muted
         self.delay_low = delay_min(taps) * 4096
-        self.delay_high = (delay_max(taps) + 1) * 4096 - 1
+        self.delay_high = delay_high(taps)
         self.sync = [None, None]
         self.defined = False
         self.epoch = 0
