@@ -656,10 +656,14 @@ signoff:
 # ---------------------------------------------------------------------------
 # Landing checks
 
-.PHONY: ci gate-check
+.PHONY: ci gate-check delay-cap
 # Clock gates' enables against the model, on RTL (the sign-off's bench may not reach inside)
 gate-check:
 	BUILD_DIR=build/gate_check tb/gate_check.sh
+
+# The bench at three taps, which the sign-off's bench at the compiled two does not reach
+delay-cap:
+	BUILD_DIR=build/delay_cap tests/delay_cap/run.sh
 
 ci:
 	tests/ci.sh

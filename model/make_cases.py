@@ -7,7 +7,7 @@ import random
 import sys
 
 from ffe_model import (CLK_T0, CROSSING_MARGIN, IDLE, PCLK_PERIOD, WORD, Simulation, clamp,
-                       decode, delay_max, delay_min, interpolate, product)
+                       decode, delay_high, delay_max, delay_min, interpolate, product)
 
 TAPS = 2
 CLK_PERIOD = 903
@@ -122,8 +122,10 @@ class Channel:
 
 class Run:
     def __init__(self, name, lines, seed, channel, program, nudges, err_probability=0.9, note="",
-                 err_policy=None):
+                 err_policy=None, taps=TAPS, check=None):
         self.name = name
+        self.taps = taps
+        self.check = check
         self.nudges = nudges
         self.err_policy = err_policy
         self.lines = lines
@@ -218,7 +220,7 @@ class Run:
     def access(self, write, address, data=0, wait=True, offsets=(1, 4), hold=None):
         """One APB transfer. With wait, a transfer that needs the core starts only on an
         idle handshake whose req edges keep clear of clk edges."""
-        name, _ = decode(TAPS, address)
+        name, _ = decode(self.taps, address)
         needs_core = (name in ("delay_live", "gain_live") and not write) or \
                      (write and name in ("ctrl", "tap_ctrl", "delay_init", "gain_init", "step"))
         if needs_core and wait:
@@ -293,7 +295,7 @@ class Run:
     def read_all(self):
         yield from self.read(CTRL)
         yield from self.read(STATUS)
-        for tap in range(TAPS):
+        for tap in range(self.taps):
             for offset in (0x00, 0x04, 0x08, 0x0C, 0x10, 0x14):
                 yield from self.read(tap_register(tap, offset))
 
@@ -864,9 +866,67 @@ def run_latency_phase(nudges):
                     " then both resets, an APB reset and a core reset in test mode")
 
 
+def run_delay_cap(nudges):
+    taps = 3
+    lines = 2600
+    reflections = [(constant(16 * 8191 + 15), constant(-40))]
+    channel = Channel(lines, 23, reflections)
+
+    # Tap 0 is driven up from just below the cap, down and up again, then tap 2
+    # from the cap itself
+    def direction_0(line):
+        for end, sense in ((1200, 1), (1300, -1), (1500, 1)):
+            if line < end:
+                return sense
+        return 0
+
+    def direction_2(line):
+        return 1 if line >= 1500 else 0
+
+    def program(run):
+        yield from run.power_up()
+        yield from run.write(CTRL, 0)
+        yield from run.program_tap(2, 0x1FFFF, -30, 0, 0)
+        yield from run.read(delay_init(2))
+        yield from run.program_tap(0, 16 * 8189 + 7, 50, 0, 511)
+        while run.drive_time(run.line) < run.sim.clk_drive_time(1450):
+            yield from run.cycles(20)
+            yield from run.read(delay_live(0))
+        yield from run.write(step(2), 511 << 16)
+        while True:
+            yield from run.cycles(20)
+            yield from run.read(delay_live(2))
+            yield from run.read(delay_live(0))
+    return Run("delay_cap", lines, 23, channel, program, nudges, err_probability=1.0, taps=taps,
+               err_policy=first_of(steer(0, direction_0), steer(2, direction_2)),
+               note="three taps, delays driven into the 17-bit cap of 8,191 15/16 UI",
+               check=check_delay_cap)
+
+
+def check_delay_cap(run, sim):
+    """Every live delay read lies in [D_MIN x 16, 131071], and taps 0 and 2 reach the cap."""
+    low = 16 * delay_min(run.taps)
+    high = delay_high(run.taps) >> 8
+    problems = []
+    at_cap = set()
+    for _, _, address, _, response in run.log:
+        if address not in (delay_live(0), delay_live(1), delay_live(2)) or response is None or response[0]:
+            continue
+        if not low <= response[1] <= high:
+            problems.append("DELAY_LIVE at 0x%03x reads %d, outside [%d, %d]" % (address, response[1], low, high))
+        if response[1] == high:
+            at_cap.add(address)
+    if high != 131071:
+        problems.append("the delay cap at N = %d is %d, not 131071" % (run.taps, high))
+    for tap in (0, 2):
+        if delay_live(tap) not in at_cap:
+            problems.append("no read of tap %d's DELAY_LIVE gives the cap" % tap)
+    return problems
+
+
 RUNS = [run_workload, run_reset_core, run_reset_apb, run_reset_both, run_apb_lms_meet,
         run_adapt_cross, run_drift_down, run_far_jump, run_wraparound, run_unfreeze,
-        run_saturation, run_latency_phase]
+        run_saturation, run_latency_phase, run_delay_cap]
 
 
 # Files
@@ -947,7 +1007,7 @@ def main():
         nudges = {}
         for _ in range(40):
             run = make(nudges)
-            sim = Simulation(TAPS, CLK_PERIOD, PCLK_START, run.lines, run)
+            sim = Simulation(run.taps, CLK_PERIOD, PCLK_START, run.lines, run)
             sim.run()
             if not sim.crossing_problems:
                 break
@@ -955,6 +1015,10 @@ def main():
             place = max((mark for mark in run.marks.items() if mark[1] <= time), key=lambda mark: mark[1])
             nudges[place[0]] = nudges.get(place[0], 0) + 1
         print(summary(run, sim))
+        problems = run.check(run, sim) if run.check is not None else []
+        for problem in problems:
+            failed = True
+            print("  CHECK " + problem)
         if nudges:
             print("  waits added to keep crossings clear: %s" % ", ".join(
                 "%s %d" % item for item in sorted(nudges.items())))
