@@ -135,6 +135,8 @@ class Run:
         self.err_probability = err_probability
         self.note = note
         self.core_low = [(0, POWER_UP_LINES + 11 * nudges.get("power_up", 0) - 1)]
+        self.armed_reset = None
+        self.armed_resets = []
         self.test_mode_from = None
         self.presetn = 0
         self.line = 0
@@ -146,6 +148,8 @@ class Run:
     # Clk side
 
     def clk_line(self, k, sim):
+        if self.armed_reset is not None:
+            self.start_armed_reset(sim)
         rst_n = 0 if any(first <= k <= last for first, last in self.core_low) else 1
         err_valid = 0
         err_sign = self.rng.getrandbits(WORD)
@@ -278,6 +282,26 @@ class Run:
         self.core_low.append((first, last - 1))
         return first, last
 
+    def reset_after_acknowledge(self, lines):
+        """Let rst_n fall in the clk line that comes lines after the edge ending the next
+        cycle A, so lines - 1/2 clk periods after that edge, for RESET_CLK_LINES lines."""
+        self.armed_reset = (len(self.sim.core.events), lines)
+
+    def start_armed_reset(self, sim):
+        seen, lines = self.armed_reset
+        for event in sim.core.events[seen:]:
+            if event[0] != "acknowledge":
+                continue
+            edge = sim.line_of_word[(event[1], event[2])]
+            first = edge + lines
+            last = first + RESET_CLK_LINES
+            while sim.distance_to_pclk_edge(sim.clk_drive_time(last)) < CROSSING_MARGIN + 10:
+                last += 1
+            self.core_low.append((first, last - 1))
+            self.armed_resets.append((sim.clk_edge_time(edge), sim.clk_drive_time(first)))
+            self.armed_reset = None
+            return
+
     def power_up(self):
         """Both resets from line 0, the core released last, then the replay of defaults."""
         self.marks["power_up"] = 0
@@ -325,8 +349,52 @@ def run_workload(nudges):
                note="two taps adapting to reflections at 1000 6/16 and 2500 11/16 UI")
 
 
+def live_reads_across_resets(run):
+    """Live reads, each with a core reset that falls 6.8 to 13.1 ns after the end of its
+    cycle A. Tap 0 holds its loaded delay and gain, while tap 1 keeps adapting.
+
+    A read returns the snapshot of cycle A or, when the APB side sees the reset first,
+    ends with pslverr. A fall in about the middle of this span lets ack_s reach the APB
+    side ahead of crst_s while the core's reset cycles are under way.
+    """
+    yield from run.write(step(0), 0)
+    yield from run.write(gain_init(0), 0x2C)
+    yield from run.write(delay_init(0), 0x17A94)
+    yield from run.write(tap_ctrl(0), 1)
+    yield from run.cycles(150)
+    reads = [delay_live(0), gain_live(0)] * 4 + [delay_live(1), gain_live(1)] * 2
+    offsets = list(range(8, 16)) + [10, 11, 12, 13]
+    for episode, (address, lines) in enumerate(zip(reads, offsets)):
+        yield from run.checkpoint("read_reset_%d" % episode)
+        run.reset_after_acknowledge(lines)
+        yield from run.read(address)
+        yield from run.until(run.core_low[-1][1] + 1)
+        yield from run.cycles(150)
+
+
+def check_live_reads(run, sim):
+    """Tap 0's reads across a reset give its loaded value or pslverr."""
+    held = {delay_live(0): 0x17A94, gain_live(0): 0x2C}
+    problems = []
+    outcomes = []
+    reads = [entry for entry in run.log if entry[2] in (delay_live(0), gain_live(0), delay_live(1),
+                                                        gain_live(1))][-len(run.armed_resets):]
+    if len(reads) != 12 or len(run.armed_resets) != 12:
+        return ["%d reads and %d resets after cycle A, 12 wanted" % (len(reads), len(run.armed_resets))]
+    for (_, _, address, _, response), (edge, fall) in zip(reads, run.armed_resets):
+        pslverr, value = response
+        outcomes.append("0x%03x %.2f ns %s" % (address, (fall - edge) / 1000.0,
+                                               "pslverr" if pslverr else "0x%x" % value))
+        if address in held and not pslverr and value != held[address]:
+            problems.append("read of 0x%03x with rst_n falling %d ps after cycle A gives 0x%x"
+                            % (address, fall - edge, value))
+    print("  reads across a core reset: " + ", ".join(outcomes))
+    return problems
+
+
 def run_reset_core(nudges):
-    lines = 3000
+    # At 903 ps, pclk edge 609 falls on clk edge 6750, which the bench rejects
+    lines = 6700
     reflections = [(constant(16 * 1200 + 3), constant(-40)), (constant(16 * 3100 + 9), constant(30))]
     channel = Channel(lines, 12, reflections)
 
@@ -386,8 +454,11 @@ def run_reset_core(nudges):
         yield from run.read(gain_live(0), wait=False)
         yield from run.cycles(100)
         yield from run.read_all()
+        yield from run.cycles(100)
+        yield from live_reads_across_resets(run)
     return Run("reset_core", lines, 12, channel, program, nudges,
-               note="core reset alone in traffic, during a wait, and after the core applied a write")
+               note="core reset alone in traffic, during a wait, after the core applied a write,"
+                    " and after cycle A of live reads", check=check_live_reads)
 
 
 def run_reset_apb(nudges):
