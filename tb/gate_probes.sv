@@ -13,12 +13,13 @@ module floating_ffe_gates;
 
     localparam integer TILE_GATE = 0;
     localparam integer ACCUMULATOR_GATE = 1;
-    localparam integer HANDSHAKE_GATE = 2;
-    localparam integer BANK_GATE = 3;
-    localparam integer SLOT_GATE = 4;
-    localparam integer ROW_GATE = 5;
-    localparam integer UNKNOWN_GATE = 6;
-    localparam integer GATE_KINDS = 7;
+    localparam integer COMMAND_GATE = 2;
+    localparam integer SNAPSHOT_GATE = 3;
+    localparam integer BANK_GATE = 4;
+    localparam integer SLOT_GATE = 5;
+    localparam integer ROW_GATE = 6;
+    localparam integer UNKNOWN_GATE = 7;
+    localparam integer GATE_KINDS = 8;
 
     // Model's events
     // Line k of gates_clk.hex tells what the model did at rising clk edge k: bit 0 known,
@@ -53,7 +54,8 @@ module floating_ffe_gates;
     bit [NUM_TAPS-1:0] accumulator_judged;
     bit [NUM_TAPS-1:0] accumulator_open;
     bit handshake_judged;
-    bit handshake_open;
+    bit command_open;
+    bit snapshot_open;
     bit bank_judged;
     bit apb_in_reset;
     integer written_bank;
@@ -74,7 +76,8 @@ module floating_ffe_gates;
         case (kind)
             TILE_GATE: return "tile pipeline gate";
             ACCUMULATOR_GATE: return "accumulator gate";
-            HANDSHAKE_GATE: return "command or snapshot gate";
+            COMMAND_GATE: return "command gate";
+            SNAPSHOT_GATE: return "snapshot gate";
             BANK_GATE: return "APB register bank gate";
             SLOT_GATE: return "word-queue slot gate";
             ROW_GATE: return "alignment-row gate";
@@ -86,7 +89,8 @@ module floating_ffe_gates;
         case (kind)
             TILE_GATE: return 8 * NUM_TAPS;
             ACCUMULATOR_GATE: return NUM_TAPS;
-            HANDSHAKE_GATE: return 2;
+            COMMAND_GATE: return 1;
+            SNAPSHOT_GATE: return 1;
             BANK_GATE: return 4 * NUM_TAPS + 1;
             SLOT_GATE: return NUM_TAPS * (NUM_TAPS + 3);
             ROW_GATE: return 32;
@@ -124,8 +128,10 @@ module floating_ffe_gates;
         end else if (find(path, ".accumulator_gate.icg") >= 0) begin
             kind = ACCUMULATOR_GATE;
             unit = index_after(path, "taps[");
-        end else if (find(path, ".command_gate.icg") >= 0 || find(path, ".snapshot_gate.icg") >= 0) begin
-            kind = HANDSHAKE_GATE;
+        end else if (find(path, ".command_gate.icg") >= 0) begin
+            kind = COMMAND_GATE;
+        end else if (find(path, ".snapshot_gate.icg") >= 0) begin
+            kind = SNAPSHOT_GATE;
         end else if (find(path, ".bank_gate.icg") >= 0) begin
             kind = BANK_GATE;
             unit = index_after(path, "bank_gates[");
@@ -197,7 +203,8 @@ module floating_ffe_gates;
             history_known &= clk_known(k - j);
         end
         handshake_judged = clk_known(k);
-        handshake_open = gates_clk[k][1] | gates_clk[k][2];
+        command_open = gates_clk[k][1] | gates_clk[k][2];
+        snapshot_open = gates_clk[k][2];
         for (int tap = 0; tap < NUM_TAPS; tap++) begin
             accumulator_judged[tap] = clk_known(k);
             accumulator_open[tap] = gates_clk[k][1] | gates_clk[k][3 * tap + 4] | gates_clk[k][3 * tap + 5];
@@ -244,9 +251,13 @@ module floating_ffe_gates;
                 judged = accumulator_judged[unit];
                 open = accumulator_open[unit];
             end
-            HANDSHAKE_GATE: begin
+            COMMAND_GATE: begin
                 judged = handshake_judged;
-                open = handshake_open;
+                open = command_open;
+            end
+            SNAPSHOT_GATE: begin
+                judged = handshake_judged;
+                open = snapshot_open;
             end
             BANK_GATE: begin
                 judged = bank_judged;
