@@ -7,7 +7,7 @@ import random
 import sys
 
 from ffe_model import (CLK_T0, CROSSING_MARGIN, IDLE, PCLK_PERIOD, WORD, Simulation, clamp,
-                       decode, delay_max, delay_min, interpolate, product)
+                       decode, delay_high, delay_max, delay_min, interpolate, product)
 
 TAPS = 2
 CLK_PERIOD = 903
@@ -122,8 +122,10 @@ class Channel:
 
 class Run:
     def __init__(self, name, lines, seed, channel, program, nudges, err_probability=0.9, note="",
-                 err_policy=None):
+                 err_policy=None, taps=TAPS, check=None):
         self.name = name
+        self.taps = taps
+        self.check = check
         self.nudges = nudges
         self.err_policy = err_policy
         self.lines = lines
@@ -133,6 +135,8 @@ class Run:
         self.err_probability = err_probability
         self.note = note
         self.core_low = [(0, POWER_UP_LINES + 11 * nudges.get("power_up", 0) - 1)]
+        self.armed_reset = None
+        self.armed_resets = []
         self.test_mode_from = None
         self.presetn = 0
         self.line = 0
@@ -144,6 +148,8 @@ class Run:
     # Clk side
 
     def clk_line(self, k, sim):
+        if self.armed_reset is not None:
+            self.start_armed_reset(sim)
         rst_n = 0 if any(first <= k <= last for first, last in self.core_low) else 1
         err_valid = 0
         err_sign = self.rng.getrandbits(WORD)
@@ -218,7 +224,7 @@ class Run:
     def access(self, write, address, data=0, wait=True, offsets=(1, 4), hold=None):
         """One APB transfer. With wait, a transfer that needs the core starts only on an
         idle handshake whose req edges keep clear of clk edges."""
-        name, _ = decode(TAPS, address)
+        name, _ = decode(self.taps, address)
         needs_core = (name in ("delay_live", "gain_live") and not write) or \
                      (write and name in ("ctrl", "tap_ctrl", "delay_init", "gain_init", "step"))
         if needs_core and wait:
@@ -276,6 +282,26 @@ class Run:
         self.core_low.append((first, last - 1))
         return first, last
 
+    def reset_after_acknowledge(self, lines):
+        """Let rst_n fall in the clk line that comes lines after the edge ending the next
+        cycle A, so lines - 1/2 clk periods after that edge, for RESET_CLK_LINES lines."""
+        self.armed_reset = (len(self.sim.core.events), lines)
+
+    def start_armed_reset(self, sim):
+        seen, lines = self.armed_reset
+        for event in sim.core.events[seen:]:
+            if event[0] != "acknowledge":
+                continue
+            edge = sim.line_of_word[(event[1], event[2])]
+            first = edge + lines
+            last = first + RESET_CLK_LINES
+            while sim.distance_to_pclk_edge(sim.clk_drive_time(last)) < CROSSING_MARGIN + 10:
+                last += 1
+            self.core_low.append((first, last - 1))
+            self.armed_resets.append((sim.clk_edge_time(edge), sim.clk_drive_time(first)))
+            self.armed_reset = None
+            return
+
     def power_up(self):
         """Both resets from line 0, the core released last, then the replay of defaults."""
         self.marks["power_up"] = 0
@@ -293,7 +319,7 @@ class Run:
     def read_all(self):
         yield from self.read(CTRL)
         yield from self.read(STATUS)
-        for tap in range(TAPS):
+        for tap in range(self.taps):
             for offset in (0x00, 0x04, 0x08, 0x0C, 0x10, 0x14):
                 yield from self.read(tap_register(tap, offset))
 
@@ -323,8 +349,52 @@ def run_workload(nudges):
                note="two taps adapting to reflections at 1000 6/16 and 2500 11/16 UI")
 
 
+def live_reads_across_resets(run):
+    """Live reads, each with a core reset that falls 6.8 to 13.1 ns after the end of its
+    cycle A. Tap 0 holds its loaded delay and gain, while tap 1 keeps adapting.
+
+    A read returns the snapshot of cycle A or, when the APB side sees the reset first,
+    ends with pslverr. A fall in about the middle of this span lets ack_s reach the APB
+    side ahead of crst_s while the core's reset cycles are under way.
+    """
+    yield from run.write(step(0), 0)
+    yield from run.write(gain_init(0), 0x2C)
+    yield from run.write(delay_init(0), 0x17A94)
+    yield from run.write(tap_ctrl(0), 1)
+    yield from run.cycles(150)
+    reads = [delay_live(0), gain_live(0)] * 4 + [delay_live(1), gain_live(1)] * 2
+    offsets = list(range(8, 16)) + [10, 11, 12, 13]
+    for episode, (address, lines) in enumerate(zip(reads, offsets)):
+        yield from run.checkpoint("read_reset_%d" % episode)
+        run.reset_after_acknowledge(lines)
+        yield from run.read(address)
+        yield from run.until(run.core_low[-1][1] + 1)
+        yield from run.cycles(150)
+
+
+def check_live_reads(run, sim):
+    """Tap 0's reads across a reset give its loaded value or pslverr."""
+    held = {delay_live(0): 0x17A94, gain_live(0): 0x2C}
+    problems = []
+    outcomes = []
+    reads = [entry for entry in run.log if entry[2] in (delay_live(0), gain_live(0), delay_live(1),
+                                                        gain_live(1))][-len(run.armed_resets):]
+    if len(reads) != 12 or len(run.armed_resets) != 12:
+        return ["%d reads and %d resets after cycle A, 12 wanted" % (len(reads), len(run.armed_resets))]
+    for (_, _, address, _, response), (edge, fall) in zip(reads, run.armed_resets):
+        pslverr, value = response
+        outcomes.append("0x%03x %.2f ns %s" % (address, (fall - edge) / 1000.0,
+                                               "pslverr" if pslverr else "0x%x" % value))
+        if address in held and not pslverr and value != held[address]:
+            problems.append("read of 0x%03x with rst_n falling %d ps after cycle A gives 0x%x"
+                            % (address, fall - edge, value))
+    print("  reads across a core reset: " + ", ".join(outcomes))
+    return problems
+
+
 def run_reset_core(nudges):
-    lines = 3000
+    # At 903 ps, pclk edge 609 falls on clk edge 6750, which the bench rejects
+    lines = 6700
     reflections = [(constant(16 * 1200 + 3), constant(-40)), (constant(16 * 3100 + 9), constant(30))]
     channel = Channel(lines, 12, reflections)
 
@@ -384,8 +454,11 @@ def run_reset_core(nudges):
         yield from run.read(gain_live(0), wait=False)
         yield from run.cycles(100)
         yield from run.read_all()
+        yield from run.cycles(100)
+        yield from live_reads_across_resets(run)
     return Run("reset_core", lines, 12, channel, program, nudges,
-               note="core reset alone in traffic, during a wait, and after the core applied a write")
+               note="core reset alone in traffic, during a wait, after the core applied a write,"
+                    " and after cycle A of live reads", check=check_live_reads)
 
 
 def run_reset_apb(nudges):
@@ -894,9 +967,67 @@ def run_latency_phase(nudges):
                     " then both resets, an APB reset and a core reset in test mode")
 
 
+def run_delay_cap(nudges):
+    taps = 3
+    lines = 2600
+    reflections = [(constant(16 * 8191 + 15), constant(-40))]
+    channel = Channel(lines, 23, reflections)
+
+    # Tap 0 is driven up from just below the cap, down and up again, then tap 2
+    # from the cap itself
+    def direction_0(line):
+        for end, sense in ((1200, 1), (1300, -1), (1500, 1)):
+            if line < end:
+                return sense
+        return 0
+
+    def direction_2(line):
+        return 1 if line >= 1500 else 0
+
+    def program(run):
+        yield from run.power_up()
+        yield from run.write(CTRL, 0)
+        yield from run.program_tap(2, 0x1FFFF, -30, 0, 0)
+        yield from run.read(delay_init(2))
+        yield from run.program_tap(0, 16 * 8189 + 7, 50, 0, 511)
+        while run.drive_time(run.line) < run.sim.clk_drive_time(1450):
+            yield from run.cycles(20)
+            yield from run.read(delay_live(0))
+        yield from run.write(step(2), 511 << 16)
+        while True:
+            yield from run.cycles(20)
+            yield from run.read(delay_live(2))
+            yield from run.read(delay_live(0))
+    return Run("delay_cap", lines, 23, channel, program, nudges, err_probability=1.0, taps=taps,
+               err_policy=first_of(steer(0, direction_0), steer(2, direction_2)),
+               note="three taps, delays driven into the 17-bit cap of 8,191 15/16 UI",
+               check=check_delay_cap)
+
+
+def check_delay_cap(run, sim):
+    """Every live delay read lies in [D_MIN x 16, 131071], and taps 0 and 2 reach the cap."""
+    low = 16 * delay_min(run.taps)
+    high = delay_high(run.taps) >> 8
+    problems = []
+    at_cap = set()
+    for _, _, address, _, response in run.log:
+        if address not in (delay_live(0), delay_live(1), delay_live(2)) or response is None or response[0]:
+            continue
+        if not low <= response[1] <= high:
+            problems.append("DELAY_LIVE at 0x%03x reads %d, outside [%d, %d]" % (address, response[1], low, high))
+        if response[1] == high:
+            at_cap.add(address)
+    if high != 131071:
+        problems.append("the delay cap at N = %d is %d, not 131071" % (run.taps, high))
+    for tap in (0, 2):
+        if delay_live(tap) not in at_cap:
+            problems.append("no read of tap %d's DELAY_LIVE gives the cap" % tap)
+    return problems
+
+
 RUNS = [run_workload, run_reset_core, run_reset_apb, run_reset_both, run_apb_lms_meet,
         run_adapt_cross, run_drift_down, run_far_jump, run_wraparound, run_unfreeze,
-        run_saturation, run_latency_phase]
+        run_saturation, run_latency_phase, run_delay_cap]
 
 
 # Files
@@ -977,7 +1108,7 @@ def main():
         nudges = {}
         for _ in range(40):
             run = make(nudges)
-            sim = Simulation(TAPS, CLK_PERIOD, PCLK_START, run.lines, run)
+            sim = Simulation(run.taps, CLK_PERIOD, PCLK_START, run.lines, run)
             sim.run()
             if not sim.crossing_problems:
                 break
@@ -985,6 +1116,10 @@ def main():
             place = max((mark for mark in run.marks.items() if mark[1] <= time), key=lambda mark: mark[1])
             nudges[place[0]] = nudges.get(place[0], 0) + 1
         print(summary(run, sim))
+        problems = run.check(run, sim) if run.check is not None else []
+        for problem in problems:
+            failed = True
+            print("  CHECK " + problem)
         if nudges:
             print("  waits added to keep crossings clear: %s" % ", ".join(
                 "%s %d" % item for item in sorted(nudges.items())))
