@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Exhaustive test of the fetch schedule against short windows, counted in read cycles."""
+"""Exhaustive test of the fetch schedule against short windows and deep falls, counted in read cycles."""
 
 import argparse
 import sys
 import time
+from collections import deque
 
 from ffe_model import WORD, delay_max, delay_min, schedule, window
 
@@ -11,6 +12,11 @@ FAR = 1 << 20
 SETTLE = 8
 DEPTH = 64
 UNMUTE_BOUND = 8
+
+
+# The deepest fall runs from a load at 48k + 46 down to 48(k - N - 1) + 1
+def fall_bound(taps):
+    return 45 + WORD * (taps + 1)
 
 
 class SlotChecks:
@@ -88,6 +94,89 @@ class SlotChecks:
                   % (taps, self.falls, self.lone_slot2, self.slot2_unread, "FAIL" if misses else "pass"))
             report.extend("N=%d slot 2 check: %s" % (taps, miss) for miss in misses)
         report.extend(self.examples)
+
+
+class FallDepth:
+    """Largest fall of the integer delay below the loaded delay, over the closure graph."""
+
+    def __init__(self, taps, options):
+        self.taps = taps
+        self.bound = options.check_fall_bound
+        if self.bound is True:
+            self.bound = fall_bound(taps)
+        self.worst = None
+        self.loads = 0
+        self.measured = 0
+        self.middle = (delay_min(taps) + delay_max(taps)) // 2
+
+    def measure(self, tap, states, loads, earlier):
+        self.measured += 1
+
+        # Lowest reachable delay of every state. States are taken in ascending delay and
+        # each one claims all unclaimed states that reach it, so the first claim is the lowest.
+        lowest = {}
+        toward = {}
+        for source in sorted(states):
+            if source in lowest:
+                continue
+            lowest[source] = source[0]
+            queue = deque([source])
+            while queue:
+                state = queue.popleft()
+                for previous in earlier.get(state, ()):
+                    if previous not in lowest:
+                        lowest[previous] = source[0]
+                        toward[previous] = state
+                        queue.append(previous)
+
+        # Of equal falls the example is the one loaded nearest the middle of the range
+        for state in sorted(loads):
+            self.loads += 1
+            fall = state[0] - lowest[state]
+            rank = (fall, -abs(state[0] - self.middle))
+            if self.worst is not None and rank <= self.worst[0]:
+                continue
+            path = [state[0]]
+            current = state
+            while current in toward:
+                current = toward[current]
+                path.append(current[0])
+            self.worst = (rank, tap, loads[state], bin(state[1]), path)
+
+    def finish(self, report):
+        if self.measured < self.taps:
+            if self.bound is not None:
+                report.append("N=%d fall check: the closure stopped after %d of %d taps, so the fall"
+                              " was not measured" % (self.taps, self.measured, self.taps))
+            return
+        (fall, _), tap, origin, present, path = self.worst
+        steps = [after - before for before, after in zip(path, path[1:])]
+        print("N=%d fall: largest fall below the loaded delay %d UI over %d load states, tap %d %s at %d"
+              " present %s, highest %d, lowest %d after %d steps (%d down, %d held, %d up)"
+              % (self.taps, fall, self.loads, tap, origin, path[0], present, max(path), min(path),
+                 len(steps), steps.count(-1), steps.count(0), steps.count(1)))
+        print("N=%d fall path: %s" % (self.taps, runs(steps)))
+        if self.bound is None:
+            return
+        verdict = "FAIL" if fall > self.bound else "pass"
+        print("N=%d fall check: largest fall %d UI, bound %d UI: %s" % (self.taps, fall, self.bound, verdict))
+        if fall > self.bound:
+            report.append("N=%d fall check: tap %d %s at %d falls %d UI, beyond the bound of %d UI"
+                          % (self.taps, tap, origin, path[0], fall, self.bound))
+
+
+def runs(steps):
+    """Step sequence as runs, such as -1x12 +1 0x3."""
+    parts = []
+    index = 0
+    while index < len(steps):
+        end = index
+        while end < len(steps) and steps[end] == steps[index]:
+            end += 1
+        change = "%+d" % steps[index] if steps[index] else "0"
+        parts.append(change if end - index == 1 else "%sx%d" % (change, end - index))
+        index = end
+    return " ".join(parts)
 
 
 def scheduled(taps, tap, t, delay, base, present, muted, options, checks):
@@ -188,7 +277,7 @@ def bounded(taps, options, report, checks):
     return starts, states, worst_unmute
 
 
-def closure(taps, options, report, checks):
+def closure(taps, options, report, checks, depth):
     """All states reachable by loads at any delay followed by any step sequence."""
     low, high = delay_min(taps), delay_max(taps)
     total = 0
@@ -198,6 +287,7 @@ def closure(taps, options, report, checks):
         t = FAR
         seen = set()
         frontier = []
+        loads = {}
         for delay in range(low, high + 1):
             cycles, _, present = load_and_wait(taps, tap, t, delay, options, checks)
             if cycles is None or cycles > UNMUTE_BOUND:
@@ -206,10 +296,16 @@ def closure(taps, options, report, checks):
                 return total, worst_unmute
             worst_unmute = max(worst_unmute, cycles)
             state = (delay, present)
+            loads[state] = "loaded"
             if state not in seen:
                 seen.add(state)
                 frontier.append(state)
-        frontier.extend(fill_states(taps, tap, options, report, seen, checks))
+        filled = fill_states(taps, tap, options, report, seen, checks)
+        for state in filled:
+            loads[state] = "loaded during the buffer fill"
+        frontier.extend(filled)
+
+        earlier = {}
         while frontier:
             delay, present = frontier.pop()
             for change in (-1, 0, 1):
@@ -219,10 +315,12 @@ def closure(taps, options, report, checks):
                                   % (taps, tap, delay, bin(present), change))
                     return total + len(seen), worst_unmute
                 state = (result[0], result[1])
+                earlier.setdefault(state, []).append((delay, present))
                 if state not in seen:
                     seen.add(state)
                     frontier.append(state)
         total += len(seen)
+        depth.measure(tap, seen, loads, earlier)
     return total, worst_unmute
 
 
@@ -288,23 +386,31 @@ def main():
                         help="plant a fault for the slot checks: a muted tap reads the lowest free"
                              " slot in the cycle of its load, or the outcome that judges a fall reads"
                              " the highest free slot")
+    parser.add_argument("--check-fall-bound", nargs="?", type=int, const=True, metavar="UI",
+                        help="also check that no running tap falls further below its loaded delay"
+                             " than 45 + 48 (N + 1) UI, or than UI if given")
     options = parser.parse_args()
+    if options.check_fall_bound is not None and options.skip_closure:
+        parser.error("--check-fall-bound needs the closure")
 
     report = []
     begin = time.time()
     for taps in options.taps:
         checks = SlotChecks(options)
+        depth = FallDepth(taps, options)
         starts, states, unmute = bounded(taps, options, report, checks)
         print("N=%d bounded: %d starts (5 word positions x 48 offsets x %d taps x %d start cycles mod N,"
               " less illegal delays), every sequence of %d steps in {-1,0,+1} = %d x 3^%d sequences,"
               " %d distinct states, worst unmute %d cycles"
               % (taps, starts, taps, taps, options.depth, starts, options.depth, states, unmute))
         if not report and not options.skip_closure:
-            total, unmute = closure(taps, options, report, checks)
+            total, unmute = closure(taps, options, report, checks, depth)
             print("N=%d closure: loads at every delay %d to %d (also during the buffer fill), then"
                   " every step sequence of any length: %d reachable states, worst unmute %d cycles"
                   % (taps, delay_min(taps), delay_max(taps), total, unmute))
         checks.finish(taps, report)
+        if not options.skip_closure:
+            depth.finish(report)
         print("N=%d done at %.0f s" % (taps, time.time() - begin))
         if report:
             break
