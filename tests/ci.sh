@@ -45,7 +45,7 @@ top_early() {
         --out build/signoff/ci_top_early
 }
 
-run_step schedule python3 model/schedule_test.py --check-slot0 --check-slot2 &
+run_step schedule python3 model/schedule_test.py --check-slot0 --check-slot2 --check-fall-bound &
 run_step reset_x env BUILD_DIR=build/reset_x tests/reset_x/run.sh &
 run_step gate_check env BUILD_DIR=build/gate_check tb/gate_check.sh &
 run_step function_top signoff run signoff/floating_ffe.toml --only lock,design,bench,mutants,coverage \
