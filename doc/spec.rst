@@ -273,10 +273,12 @@ window's last word moves on by two, is not enough. With N = 2 a tap at 6,528
 UI whose slots 0 to 2 are present falls in consecutive cycles to a short
 window, because the missing slot is never offered in time.
 
-A running tap can therefore fall by at most about two words (94 UI in the
-worst case) below the delay at which it was loaded. It gains room only where
-the window base stands still, on a rise from 48k + 46 to 48k + 47, which frees
-a read. A reflection that drifts further down needs a new delay from software.
+A running tap can therefore fall by at most 45 + 48 (N + 1) UI below the
+delay at which it was loaded (189 UI at N = 2). The worst case is a load at
+offset 46 of a word, which can fall straight to offset 1 of the word N + 1
+below. A rise frees a read only where the window base stands still, from
+48k + 46 to 48k + 47, and the bound holds for paths with rises too. A
+reflection that drifts further down needs a new delay from software.
 After a load a tap unmutes within N + 3 cycles of its window words becoming
 readable.
 
@@ -290,7 +292,9 @@ to a closed set of states. It checks that no unmuted tap ever has a short
 window and that every load unmutes within 8 cycles. With ``--check-slot0`` it
 also checks that no read lands in slot 0 of a word queue, and with
 ``--check-slot2`` that a fall whose secure mask misses only slot 2 reads slot 2
-in that cycle.
+in that cycle, and with ``--check-fall-bound`` that no tap falls further below
+its loaded delay than the bound above, taken as the lowest delay that each
+state of the closed set can reach.
 
 Queue and rotator
 ~~~~~~~~~~~~~~~~~
