@@ -87,9 +87,20 @@ repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 count_added "electrical repair" $previous
 
-if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+# The setup repair's incremental global route stopped once on a pin that its routing
+# did not reach (GRT-0703, top-48d). The session's database is then part-way through
+# the repair, so the stage starts again in a new session from the routed database
+# without the setup repair, and its report says why.
+if {[info exists ::env(ECO_SETUP_REPAIR_STOPPED)]} {
+    lappend added "setup repair left out after it stopped on $::env(ECO_SETUP_REPAIR_STOPPED)"
+} elseif {![info exists ::env(SKIP_SETUP_REPAIR)]} {
     set previous [llength [$block getInsts]]
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
+        puts "ECO: setup repair stopped on $message; the stage runs again without it"
+        set ::env(ECO_SETUP_REPAIR_STOPPED) $message
+        exec openroad -exit -no_init -threads [ord::thread_count] flow/top/eco.tcl >@ stdout 2>@ stderr
+        exit
+    }
     count_added "setup repair" $previous
 }
 
