@@ -26,6 +26,8 @@ top-6      RTL and top flow of 4e8bbec to placement, c1ad2c4 from the
            clock tree on
 top-7      RTL of c1ad2c4, flow of 4e8bbec
 release-1  ``make signoff`` in a clean clone of 598ca16
+release-2  ``make signoff`` in a clean clone of 30f253d, with the ECO
+           stage of d4d9efe
 =========  ==========================================================
 
 The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
@@ -724,6 +726,26 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      - not run
      -
      -
+   * - top-55
+     - floating_ffe
+     - global route; release-2's netlist with the ADC input registers in a fence over the input strip and the block's fence east of it (rejected)
+     - -211.4 (global route)
+     - -329,307 (global route)
+     - -35.0 (global route)
+     - 2,492
+     - not run
+     -
+     -
+   * - release-2
+     - floating_ffe
+     - detailed route (10 rounds, 8 threads), then the ECO stage (running at the landing of its record); tile and its Vt recovery ECO rebuilt with the same views
+     - -188.7 (global route), -29.1 (repair, global route), -155.9 (routed)
+     - -107,637 (routed)
+     - -19.0 (routed)
+     - 1,787; 3,374 router violations
+     - not run
+     - 62,808 (taps and fill aside)
+     - 9,761
    * - topvt-1
      - floating_ffe
      - Vt recovery stage on release-1's closed top (SLVT 14.1% to 8.1%, own TT leakage 129.3 to 82.3 uW)
@@ -780,6 +802,10 @@ Records
 - ``top_twelfth_pass.rst``: the west fence's density, the ends shared by the
   fences, three arrangements of the SRAM block, and the first routes and
   sign-off checks of the fixed flow (top-51n, top-52 to top-54, top-53n).
+- ``top_thirteenth_pass.rst``: the snapshot's clock gate, the delay cap at
+  three taps, the hold of the scan links into the tiles, the measured
+  latency and fall bound, the input strip's north-west corner (top-55), and
+  release-2.
 - ``top_clock_tree.rst``: the scan chains by clock branch, the band buffers and
   the clock rebalance (clocks-1 to clocks-5).
 - ``top_drc_lvs.rst``: release-1's DRC markers and LVS shorts by cause, and the
