@@ -159,7 +159,7 @@ parasitics setup reads -155.9 ps on 2,594 endpoints and hold -19.0 ps at FF
 
 .. code-block:: text
 
-   y \\ x (um)   0     10    20    30    60
+   y, x (um)     0     10    20    30    60
    140         1,624   89     3    11     0
    120           572    9     0     0     0
     60             0   23     0     0     0
