@@ -145,7 +145,11 @@ d4d9efe builds the same databases. The tile's stages were built in the same
 clone from commit ee57ac6, whose tile inputs are the same, and its netlists and
 views are byte for byte those that the later stages read (the top-55 trial
 rebuilt the tile's finish stage and views from them and got the same LEF and
-Liberty). The tile and its Vt recovery ECO took 86 minutes at eight threads,
+Liberty). Their sign-off runs, started by hand in the clone with the release
+target's own commands while the top was routing, end in SIGNOFF PASS (28 and
+29 checks, the lock check not applicable in a clone; setup +4.3 and +3.0 ps,
+hold +6.7 ps, 30.5 and 28.9 mW). The tile and its Vt recovery ECO took 86
+minutes at eight threads,
 and the top reached its global route 59 minutes after synthesis began.
 
 The clock-tree stage restitched the chains (64 of 10,519 links across clock

@@ -8,7 +8,7 @@ The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn
 
 ## Status
 
-**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. The routed top of the flow as it lands is run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO), which went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. At this landing it had rebuilt the tile and its Vt recovery ECO with the same views as before, routed the top in ten rounds (3,374 router violations kept, setup -155.9 ps and hold -19.0 ps on the routed parasitics, est.), and was in its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it. Its finish stage, product top and sign-off runs had not run, so its row in the table gives the routed database alone. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
+**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. The routed top of the flow as it lands is run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO), which went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. At this landing it had rebuilt the tile and its Vt recovery ECO with the same views as before (their sign-off runs, started by hand in its clone with the release target's own commands, end in SIGNOFF PASS with 28 and 29 checks: setup +4.3 and +3.0 ps, hold +6.7 ps, 30.5 and 28.9 mW), routed the top in ten rounds (3,374 router violations kept, setup -155.9 ps and hold -19.0 ps on the routed parasitics, est.), and was in its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it. Its finish stage, product top and sign-off runs had not run, so its row in the table gives the routed database alone. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
 
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
