@@ -28,6 +28,7 @@ top-7      RTL of c1ad2c4, flow of 4e8bbec
 release-1  ``make signoff`` in a clean clone of 598ca16
 release-2  ``make signoff`` in a clean clone of 30f253d, with the ECO
            stage of d4d9efe
+release-2n release-2's routed database, finish stage of 30f253d
 =========  ==========================================================
 
 The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
@@ -738,12 +739,22 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      -
    * - release-2
      - floating_ffe
-     - detailed route (10 rounds, 8 threads), then the ECO stage (running at the landing of its record); tile and its Vt recovery ECO rebuilt with the same views
-     - -188.7 (global route), -29.1 (repair, global route), -155.9 (routed)
-     - -107,637 (routed)
-     - -19.0 (routed)
-     - 1,787; 3,374 router violations
-     - not run
+     - detailed route (10 rounds, 8 threads) and the ECO stage (setup repair left out after GRT-0703, 2,917 router violations), then the finish stage; tile and its Vt recovery ECO rebuilt with the same views and signed off; product top and hand-off not reached in the session
+     - -188.7 (global route), -29.1 (repair, global route), -155.9 (routed), -1,943.7 (ECO)
+     - -588,190 (final)
+     - +2.1 (final, flow's figure)
+     - 1,787; 2,917 router violations
+     - sign-off in the thirteenth pass's record
+     - 63,708 (taps and fill aside)
+     - 9,865
+   * - release-2n
+     - floating_ffe
+     - GDS and a full sign-off run (SIGNOFF FAIL, 22 checks passed); release-2's routed database with the finish stage alone
+     - -155.9 (sign-off)
+     - -105,700 (sign-off)
+     - -41.7 (sign-off)
+     - 3,388 router violations, 100 LVS shorts
+     - 450 markers in 9 rules (256 windows)
      - 62,808 (taps and fill aside)
      - 9,761
    * - topvt-1

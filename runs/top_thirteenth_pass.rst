@@ -178,4 +178,62 @@ The ECO stage's setup repair stopped again on ``GRT-0703`` in its incremental
 global route, and the stage started over without it, as it now does. Its
 electrical repair added 502 cells, its hold repair 161 in function and none in
 shift, and the delay cells at the pins that repair left 237 (29 endpoints
-still failing), and it routed 1,869 nets again.
+still failing), and it routed 1,869 nets again. Its incremental global route
+took 35 minutes and its router ten rounds (6,346 violations after the first,
+then 5,442, 3,856, 3,447, 3,269, 3,174, 3,036, 2,953 and 2,917), 111 minutes
+for the stage in all. Hold then reads +2.1 ps at FF, but the rerouted nets
+came out with long detours in the west end, as in the eleventh pass:
+
+.. code-block:: text
+
+   release-2 eco.rpt
+   Setup at slow: WNS -1943.7 ps, TNS -581485.7 ps
+   Failing endpoints: setup 4181, hold 76; pins over the slew limit 440
+   max_length35820/A                     320.00 2592.72 -2272.72 (VIOLATED)
+   u_transport6/data_out[122]$_DFF_P_/D  320.00 2592.41 -2272.41 (VIOLATED)
+
+Release-2n
+----------
+
+Run release-2n is release-2's routed database with the finish stage alone, as
+top-53n was for top-53: ``routed.odb`` stood in for ``eco.odb`` in a copy of
+the build folder, and the finish stage and the GDS stream ran there with the
+Makefile's own commands. Its full sign-off run (``signoff run
+signoff/floating_ffe.toml -D top=build/noeco``, seven jobs, 48 minutes) ends
+in SIGNOFF FAIL: 22 checks pass, ``record`` fails because
+``runs/signoff.csv`` still holds release-1's figures, and mutants, routing,
+IR, DRC, LVS, slack and electrical are open with their rows in
+``signoff/pending``. Against top-53n:
+
+.. code-block:: text
+
+   figure                                top-53n                 release-2n
+   setup at SS (est.)                    -148.9 ps, 2,050 ep.    -155.9 ps, 2,596 ep.
+   hold at FF                            -3.7 ps, 13 ep.         -41.7 ps, 566 ep.
+   pins over 320 ps at SS                630 (worst 980 ps)      1,017 (worst 617 ps)
+   router violations (sign-off)          2,185                   3,388
+   LVS shorts                            74                      100
+   DRC markers (256 windows)             266 in 10 rules         450 in 9 rules
+   static drop VDD / VSS (est.)          18.3% / 16.7%           19.0% / 17.6%
+   clocks, equivalence, crossings        pass                    pass
+
+The worst setup path runs from a main input register to the far tile's main
+input (``main_word[455]`` to ``u_tile7/main_data[35]``), and the hold misses
+lead with the main-path inputs into their input registers
+(``main_data[43]`` to ``main_word[43]``, -41.7 ps at FF), which the ECO's
+hold repair would have taken. The chain links into the tiles all have hold
+paths, the worst +54.7 ps at FF (``u_tile3/scan_in[2]``, from
+``u_control.configuration.load_valid[1]``); 14 of the 24 start at a
+register behind a top clock gate. The power check counts 456.2 mW with each
+tile at its own run's 30.48 mW (est.), and the Vt mix of the top's own cells
+is 80.0% RVT and 17.2% SLVT.
+
+What went unchecked
+-------------------
+
+- Release-2's product top (the top's Vt recovery with the recovered tile), its
+  hand-off views and its ``make signoff`` sign-off runs and checks did not
+  finish in the session.
+- The ECO's retry after a stopped setup repair ran once, in release-2.
+- The latency at N = 1 and 3 is derived from the same delays, not measured.
+- Top-55 was judged at the global route alone.

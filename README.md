@@ -8,7 +8,7 @@ The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn
 
 ## Status
 
-**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. The routed top of the flow as it lands is run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO), which went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. At this landing it had rebuilt the tile and its Vt recovery ECO with the same views as before (their sign-off runs, started by hand in its clone with the release target's own commands, end in SIGNOFF PASS with 28 and 29 checks: setup +4.3 and +3.0 ps, hold +6.7 ps, 30.5 and 28.9 mW), routed the top in ten rounds (3,374 router violations kept, setup -155.9 ps and hold -19.0 ps on the routed parasitics, est.), and was in its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it. Its finish stage, product top and sign-off runs had not run, so its row in the table gives the routed database alone. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
+**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. The routed top of the flow as it lands is run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO), which went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. Its tile and Vt-recovered tile end in SIGNOFF PASS (28 and 29 checks, run by hand in its clone with the release target's own commands). It routed the top in ten rounds with 3,374 router violations kept. Its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it, closed hold in the flow's figure but rerouted 1,869 nets with long detours (setup -1,943.7 ps). Run release-2n is release-2's routed database with the finish stage alone, as top-53n was, and its full sign-off run ends in SIGNOFF FAIL (22 checks passed; record failed, since `runs/signoff.csv` holds release-1's figures; mutants, routing, IR, DRC, LVS, slack and electrical open). Release-2's own product top, hand-off and sign-off runs had not finished when this was written. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
 
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -20,14 +20,14 @@ The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn
 | Mutants, tile | 85% of all, 70% in control by the top's bench at a release | 29 of 30, control 15 of 20 with the tile's own bench and 12 of 20 by the top's bench | release-1 | 598ca16 |
 | Tile setup, SS with 5% OCV | 0 ps | +4.3 ps, +3.0 ps after the Vt ECO | release-1 | 598ca16 |
 | Tile hold, both modes, SS to FF | 0 ps | +6.7 ps | release-1 | 598ca16 |
-| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.); top-53n -148.9 ps on 2,050 (est.); release-2 routed, before its ECO, -155.9 ps on 2,594 (flow's figure, est.) | release-1, top-53n, release-2 | 598ca16, 0ca4c7b, 30f253d |
-| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS; top-53n -3.7 ps at FF on 13, none at TT; release-2 routed, before its ECO, -19.0 ps at FF on 326 (flow's figure) | release-1, top-53n, release-2 | 598ca16, 0ca4c7b, 30f253d |
-| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS; top-53n 32.4 ps | release-1, top-53n | 598ca16, 0ca4c7b |
-| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps; top-53n 49.7 ps | release-1, top-53n | 598ca16, 0ca4c7b |
-| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over; top-53n 630 pins over (worst 980 ps) | release-1, top-53n | 598ca16, 0ca4c7b |
-| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes; top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked; top-53n 2,185, 74 and 266 in 10 rules; top-51n 10,757, 345 and 1,202; release-2 routed, before its ECO, 3,374 router violations (LVS and DRC not run) | release-1, top-53n, top-51n, release-2 | 598ca16, 0ca4c7b, cfdf848, 30f253d |
-| Equivalence, final netlist to synthesis | proved | passes; passes on top-51n and top-53n | release-1, top-51n, top-53n | 598ca16, cfdf848, 0ca4c7b |
-| Static IR drop | tile 1.0%, top 1.5% | tile 0.93% (0.89% after the Vt ECO), top 46.6% on VDD and 44.4% on VSS (est.); top-51n 18.0% and 16.4%, top-53n 18.3% and 16.7% (est.) | release-1, top-51n, top-53n | 598ca16, cfdf848, 0ca4c7b |
+| Top setup, SS with 5% OCV | 0 ps | -343.2 ps on 2,109 endpoints (est.); top-53n -148.9 ps on 2,050 (est.); release-2n -155.9 ps on 2,596 (est.) | release-1, top-53n, release-2n | 598ca16, 0ca4c7b, 30f253d |
+| Top hold, both modes | 0 ps | -37.3 ps at FF on 133 endpoints, -15.2 ps at SS; top-53n -3.7 ps at FF on 13, none at TT; release-2n -41.7 ps at FF on 566, at the main-path inputs | release-1, top-53n, release-2n | 598ca16, 0ca4c7b, 30f253d |
+| Port registers' clock skew | 45.2 ps (5% of the period) | top 34.8 ps, tile 12.1 ps at SS; top-53n 32.4 ps; release-2n passes | release-1, top-53n, release-2n | 598ca16, 0ca4c7b, 30f253d |
+| Clock slew at TT | 60 ps | top 123.8 ps (10 pins over), tile 26.3 ps; top-53n 49.7 ps; release-2n passes | release-1, top-53n, release-2n | 598ca16, 0ca4c7b, 30f253d |
+| Slew at SS | 320 ps | top 1,304 pins over (worst 994 ps), tile none over; top-53n 630 pins over (worst 980 ps); release-2n 1,017 (worst 617 ps) | release-1, top-53n, release-2n | 598ca16, 0ca4c7b, 30f253d |
+| Routing, LVS and DRC | clean, no class of error beyond a stock block's | tile passes; top has 13,419 router violations, 171 LVS shorts and 2,027 DRC markers in 16 of 19 rules on the 256 windows checked; top-53n 2,185, 74 and 266 in 10 rules; top-51n 10,757, 345 and 1,202; release-2n 3,388, 100 and 450 in 9 rules | release-1, top-53n, top-51n, release-2n | 598ca16, 0ca4c7b, cfdf848, 30f253d |
+| Equivalence, final netlist to synthesis | proved | passes; passes on top-51n, top-53n and release-2n | release-1, top-51n, top-53n, release-2n | 598ca16, cfdf848, 0ca4c7b, 30f253d |
+| Static IR drop | tile 1.0%, top 1.5% | tile 0.93% (0.89% after the Vt ECO), top 46.6% on VDD and 44.4% on VSS (est.); top-51n 18.0% and 16.4%, top-53n 18.3% and 16.7%, release-2n 19.0% and 17.6% (est.) | release-1, top-51n, top-53n, release-2n | 598ca16, cfdf848, 0ca4c7b, 30f253d |
 | Utilization | tile 58% (±2), top 52% (±3) | tile 58.3%, top 54.6% | release-1 | 598ca16 |
 | Outline | 5:1, pins on the short edges only | 794.0 x 158.76 um, 866 pins west and 665 east | release-1 | 598ca16 |
 | Die area | tile 12,670 um2, top 126,060 um2 | 12,665 um2 and 126,058 um2 | release-1 | 598ca16 |
@@ -55,7 +55,7 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 Figures are those of the layout of record, release-1, unless a run is named. Since release-1 the flow registers the SRAM read address at each macro, restitches the scan chains by clock branch, keeps the east pins clear of the rails, corrects the router's capacity at the tiles' edges, closes M6 along the supply rows over the tiles, shares the west end by the fences that hold logic, keeps the hold check of the scan links into the tiles, and its runs repeat. `runs/top_ninth_pass.rst` to `runs/top_thirteenth_pass.rst` record these changes.
 
 - Top route. The flow as it lands (top-53n) leaves 2,185 router violations, 74 LVS shorts (VDD to VSS among them) and 266 DRC markers. Most lie in the north-west corner of the 3.8 um input strip at the west edge (1,634 of the router's 2,184 at x 0 to 10 um, y 120 to 160 um, and 393 in the north band beside it), where the global route overflows by 1,014 edges and where the routing budget shows the strip's north face short. The west fence, which held 10,708 of top-51n's 10,735 violations when its rotators stood at 76% in 13.7 um, is clean at 60% in 18.6 um. Widening the strip beside the north row alone moved the overflow to the last column's south rows (top-54), and three columns of four rows overflowed across the columns (top-52). Release-2, the same floorplan with this pass's RTL and constraints, routed at eight threads in ten rounds, leaves 3,374: 2,196 in that corner, 527 at the south of the west fence (x 60 to 70 um, y 20 to 40 um) and 434 at the south-west (x 10 to 20 um, y 0 to 20 um). 214 nets cross the strip's north face there, 40 of them input ports and many more the ports' hold cells and buffers and the schedulers' logic; keeping that logic out of the strip (top-55) moved the overflow east into the block and was rejected (`runs/top_thirteenth_pass.rst`).
-- Top setup and hold. Top-53n reads -148.9 ps on 2,050 endpoints (est., led by the schedulers' queue advance into the word queues) and -3.7 ps of hold at FF on 13, with no ECO stage run. The ECO stage of top-48d stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them. The ECO stage now goes on without its setup repair when that repair stops, as it did in release-2.
+- Top setup and hold. Top-53n reads -148.9 ps on 2,050 endpoints (est., led by the schedulers' queue advance into the word queues) and -3.7 ps of hold at FF on 13, with no ECO stage run. The ECO stage of top-48d stopped once on GRT-0703 in its setup repair, and without that repair it closed hold but, with its router bounded to four rounds on a route with 11,102 violations, doubled them. The ECO stage now goes on without its setup repair when that repair stops, as it did in release-2. There it closed hold in the flow's figure (+2.1 ps at FF), but its route of the 1,869 changed nets took detours that left setup at -1,943.7 ps and 440 pins over the slew limit. Release-2n, without the ECO, reads -155.9 ps of setup on 2,596 endpoints (est.) and -41.7 ps of hold at FF on 566, most at the main-path inputs.
 - Slew at SS, 630 pins over 320 ps on top-53n (worst 980 ps, on repeaters of long wires). The clock checks pass on top-53n (port skew 32.4 ps, clock slew 49.7 ps), so their row has left `signoff/pending`, though release-1 misses them (10 clock pins over 60 ps).
 - Top static IR drop of 46.6% on release-1; on the routed tops of the current grid 18.0% on VDD and 16.4% on VSS (top-51n) and 18.3% and 16.7% (top-53n), with each tile at its own run's 30.5 mW (est.). With a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2% (ir-1 to ir-7 on a copy of release-1). The item stays open with its cause in the specification's Power section.
 - Floating-tap latency, 21 cycles from the ADC port to the output at D_MIN (769 UI) where the requirements allow 19, because D_MIN holds the word queues' read lead and reserve on top of the 14 cycles between the paths; the targets check measures it and fails (`signoff/pending`, floating-latency).
