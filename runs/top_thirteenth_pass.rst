@@ -228,6 +228,12 @@ register behind a top clock gate. The power check counts 456.2 mW with each
 tile at its own run's 30.48 mW (est.), and the Vt mix of the top's own cells
 is 80.0% RVT and 17.2% SLVT.
 
+.. image:: floating_ffe_release2n_routed.png
+
+Release-2n with only M7 drawn, over the outlines of the eight tiles, drawn as
+the picture of release-1 in ``runs/README.rst`` from release-2n's final
+database.
+
 What went unchecked
 -------------------
 

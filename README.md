@@ -2,9 +2,9 @@
 
 `floating_ffe` is the floating-tap feed-forward equalizer of a 106.25 Gb/s PAM4 receiver lane, hardened on ASAP7 at 1.107 GHz (0.903 ns). Every cycle it takes 48 ADC samples and the 48 main-FFE samples of the same symbols, and adds `NUM_TAPS` = 2 far-reflection taps to them. Each tap interpolates a window of past ADC samples at a programmable delay with a 4-point cubic Lagrange Farrow filter, scales it by a signed 8-bit gain, and is adapted by a sign-sign LMS engine from the slicer's error signs. The west end of the 5:1 strip holds the sample buffer (twelve `fakeregfile_64x64` macros), the fetch scheduler and the rotators. Eight hardened `farrow_tile` copies of six output phases each stand in one row, and the east end holds the LMS engine and the APB register file. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, `doc/integration.rst` has the integration notes, and `doc/design_review.rst` keeps the review's findings with their fixes.
 
-![Routed floating_ffe of run top-53n](runs/floating_ffe_top53n_routed.png)
+![Routed floating_ffe of run release-2n](runs/floating_ffe_release2n_routed.png)
 
-The routed top of run top-53n (the flow as it lands) is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
+The routed top of run release-2n (the flow as it lands, routed in release-2, with the finish stage alone) is shown with only M7 drawn, over the outlines of the eight tiles, and with the west end at the left.
 
 ## Status
 
