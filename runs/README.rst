@@ -739,12 +739,12 @@ The tile-5 and tile-6 rows were rebuilt from a clean checkout at commit
      -
    * - release-2
      - floating_ffe
-     - detailed route (10 rounds, 8 threads) and the ECO stage (setup repair left out after GRT-0703, 2,917 router violations), then the finish stage; tile and its Vt recovery ECO rebuilt with the same views and signed off; product top and hand-off not reached in the session
+     - detailed route (10 rounds, 8 threads) and the ECO stage (setup repair left out after GRT-0703, 2,917 router violations), then the finish stage and a sign-off run (fails clocks besides release-2n's items); tile and its Vt recovery ECO rebuilt with the same views and signed off; ``make signoff`` stopped in the top's Vt recovery stage on its own guard
      - -188.7 (global route), -29.1 (repair, global route), -155.9 (routed), -1,943.7 (ECO)
      - -588,190 (final)
      - +2.1 (final, flow's figure)
      - 1,787; 2,917 router violations
-     - sign-off in the thirteenth pass's record
+     - 2,911 router violations, 86 LVS shorts (sign-off)
      - 63,708 (taps and fill aside)
      - 9,865
    * - release-2n

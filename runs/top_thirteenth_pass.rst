@@ -234,12 +234,37 @@ Release-2n with only M7 drawn, over the outlines of the eight tiles, drawn as
 the picture of release-1 in ``runs/README.rst`` from release-2n's final
 database.
 
+Release-2's own layout
+----------------------
+
+The top's sign-off run on release-2's final database, with the ECO, ran by
+hand in the clone with the release target's command (``signoff run -j 7
+signoff/floating_ffe.toml --out build/signoff/floating_ffe``). Besides the
+items of release-2n it fails ``clocks``: 10 clock pins over 60 ps at TT
+(worst 99.2 ps at ``u_scheduler.taps[0].scheduler.frac[11]``), on clock nets
+that the ECO routed again. Setup reads -1,943.7 ps on 4,203 endpoints (est.,
+``taps[1].rotator.window[338]`` to ``u_transport7/data_out[74]``), hold -6.4 ps
+at FF on 53 and -8.2 ps at SS on 13, 409 pins over the slew limit (worst
+2,593 ps), 2,911 router violations, 86 shorts, and a drop of 19.2% and 17.8%
+(est.). So the ECO stage, as it stands, trades a closed hold for setup and
+slew, and release-2n is the better layout.
+
+``make signoff`` then stopped in the top's Vt recovery stage (the product
+top), after 502 s of swaps, on its own guard:
+
+.. code-block:: text
+
+   Error: vt.tcl, 212 Vt recovery: 1 func endpoints under their max floor have
+   no changed cell in their fan-in: {taps[1].queue.slots[2].value[80]$_DFF_P_/D}
+
+So release-2 has no product top, hand-off views or checks. The guard was not
+traced further.
+
 What went unchecked
 -------------------
 
-- Release-2's product top (the top's Vt recovery with the recovered tile), its
-  hand-off views and its ``make signoff`` sign-off runs and checks did not
-  finish in the session.
+- Release-2's product top, hand-off views, the release target's own sign-off
+  runs and our checks (flat timing, scan shift and targets on the product).
 - The ECO's retry after a stopped setup repair ran once, in release-2.
 - The latency at N = 1 and 3 is derived from the same delays, not measured.
 - Top-55 was judged at the global route alone.
