@@ -246,7 +246,8 @@ that the ECO routed again. Setup reads -1,943.7 ps on 4,203 endpoints (est.,
 ``taps[1].rotator.window[338]`` to ``u_transport7/data_out[74]``), hold -6.4 ps
 at FF on 53 and -8.2 ps at SS on 13, 409 pins over the slew limit (worst
 2,593 ps), 2,911 router violations, 86 shorts, and a drop of 19.2% and 17.8%
-(est.). Its DRC check had not ended when this was written. So the ECO stage,
+(est.), and DRC fails 11 rules with 395 markers. The run ends in SIGNOFF FAIL
+with 21 checks passed (clocks and record failed). So the ECO stage,
 as it stands, trades a closed hold for setup and slew, and release-2n is the
 better layout.
 

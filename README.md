@@ -8,7 +8,7 @@ The routed top of run release-2n (the flow as it lands, routed in release-2, wit
 
 ## Status
 
-**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. Run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO) went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. Its tile and Vt-recovered tile end in SIGNOFF PASS (28 and 29 checks, run by hand in its clone with the release target's own commands). It routed the top in ten rounds with 3,374 router violations kept. Its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it, closed hold in the flow's figure but rerouted 1,869 nets with long detours (setup -1,943.7 ps). Run release-2n, the routed top of the flow as it lands, is release-2's routed database with the finish stage alone, as top-53n was, and its full sign-off run ends in SIGNOFF FAIL (22 checks passed; record failed, since `runs/signoff.csv` holds release-1's figures; mutants, routing, IR, DRC, LVS, slack and electrical open). The top's sign-off run on release-2's own layout, with the ECO (started by hand in its clone with the release target's command), fails besides on the clock slew at TT (10 clock pins over 60 ps, worst 99.2 ps, on clock nets that the ECO routed again), with setup -1,943.7 ps on 4,203 endpoints (est.), hold -6.4 ps at FF on 53, 409 slew pins, 2,911 router violations and 86 shorts. Release-2's `make signoff` stopped in the top's Vt recovery stage, whose own guard found one endpoint under its floor with no changed cell in its fan-in, so it has no product top, hand-off or checks, and the hand-off of record stays release-1's. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
+**The design is not signed off.** Only a sign-off run that ends in SIGNOFF PASS signs off a level. The tile and its Vt recovery ECO pass and are signed off. The top's layout of record is run release-1 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=12` in a clean clone of commit 598ca16), and its sign-off fails on the open items below, each of which stands in `signoff/pending` but the clock checks, which the flow as it lands passes. Run top-53n (the flow of commit 0ca4c7b to the detailed route, then the finish stage, with no ECO) went through the sign-off's layout, deck, timing and equivalence checks but not a full run; its figures follow release-1's in the table. Run top-51n is the flow before the SRAM columns moved back one strap pitch west, routed the same way. Run release-2 (`make signoff THREADS=8 ROUTE_VIOLATIONS_ALLOWED=1 DETAIL_ROUTE_ITERATIONS=9` in a clean clone of commit 30f253d, with the ECO stage of commit d4d9efe) rebuilds both levels with this pass's RTL and constraint changes. Its tile and Vt-recovered tile end in SIGNOFF PASS (28 and 29 checks, run by hand in its clone with the release target's own commands). It routed the top in ten rounds with 3,374 router violations kept. Its ECO stage, whose setup repair stopped on GRT-0703 and which went on without it, closed hold in the flow's figure but rerouted 1,869 nets with long detours (setup -1,943.7 ps). Run release-2n, the routed top of the flow as it lands, is release-2's routed database with the finish stage alone, as top-53n was, and its full sign-off run ends in SIGNOFF FAIL (22 checks passed; record failed, since `runs/signoff.csv` holds release-1's figures; mutants, routing, IR, DRC, LVS, slack and electrical open). The top's sign-off run on release-2's own layout, with the ECO (started by hand in its clone with the release target's command), fails besides on the clock slew at TT (10 clock pins over 60 ps, worst 99.2 ps, on clock nets that the ECO routed again), with setup -1,943.7 ps on 4,203 endpoints (est.), hold -6.4 ps at FF on 53, 409 slew pins, 2,911 router violations, 86 shorts and 395 DRC markers in 11 rules (SIGNOFF FAIL, 21 checks passed). Release-2's `make signoff` stopped in the top's Vt recovery stage, whose own guard found one endpoint under its floor with no changed cell in its fan-in, so it has no product top, hand-off or checks, and the hand-off of record stays release-1's. The hand-off views are made from the product top, which is release-1's layout with the Vt-recovered tile. Figures marked (est.) rest on the SRAM's typical-only model.
 
 | Requirement | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
