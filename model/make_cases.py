@@ -555,7 +555,7 @@ def test_mode_phase(run):
 
 
 def run_reset_both(nudges):
-    lines = 5200
+    lines = 6200
     reflections = [(constant(16 * D_MIN + 8), constant(-40))]
     channel = Channel(lines, 14, reflections)
 
@@ -591,10 +591,8 @@ def run_reset_both(nudges):
         # that the core reset gave them. Tap 1 is then enabled without a delay write and runs
         # from the window base of the reset. The resets differ in length by one cycle, so a
         # base that the reset failed to restore would be left in either bank.
-        for episode in range(3):
-            yield from run.checkpoint("core_first_%d" % episode)
-            first, last = run.core_reset(run.drive_time(run.line) + 1000,
-                                         lines=RESET_CLK_LINES + episode, exact=True)
+        def core_first(lines):
+            first, last = run.core_reset(run.drive_time(run.line) + 1000, lines=lines, exact=True)
             yield from run.until(first + 2)
             run.presetn = 0
             yield from run.until(last)
@@ -602,14 +600,37 @@ def run_reset_both(nudges):
             run.presetn = 1
             yield from run.idle(1)
             yield from run.read(STATUS)
+
+        for episode in range(3):
+            yield from run.checkpoint("core_first_%d" % episode)
+            yield from core_first(RESET_CLK_LINES + episode)
             yield from run.write(gain_init(1), 40 + 10 * episode)
             yield from run.write(tap_ctrl(1), 1)
             yield from run.cycles(100)
             yield from run.read(delay_live(1))
             yield from run.read(STATUS)
+
+        # The same order of resets after a CTRL write of error latency 9 and phase 3.
+        # Nothing is replayed, so the core runs with its copy's defaults, latency 0 and
+        # phase 0, which is also what CTRL reads after the APB reset. Tap 1 then adapts
+        # with steps written after the resets, so its updates depend on the latency and
+        # phase that the core reset left.
+        yield from run.checkpoint("core_first_ctrl")
+        yield from run.write(CTRL, 9 | 3 << 8)
+        yield from run.cycles(20)
+        yield from core_first(RESET_CLK_LINES)
+        yield from run.read(CTRL)
+        yield from run.write(step(1), 32 | 96 << 16)
+        yield from run.write(gain_init(1), 40)
+        yield from run.write(tap_ctrl(1), 1)
+        yield from run.cycles(150)
+        yield from run.read(gain_live(1))
+        yield from run.read(delay_live(1))
+        yield from run.read(STATUS)
     return Run("reset_both", lines, 14, channel, program, nudges,
                note="both resets of 40 ns started in each pclk cycle of one handshake, then both"
-                    " with the core released first and a tap enabled without a delay write")
+                    " with the core released first and a tap enabled without a delay write, and"
+                    " last after a CTRL write, with a tap adapting on the core's reset latency and phase")
 
 
 def run_apb_lms_meet(nudges):

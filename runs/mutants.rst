@@ -418,3 +418,43 @@ within its time.
 The draw therefore stays at 25 of 30, with four survivors that no input
 reaches and one equivalent one, and the item stays open in
 ``signoff/pending``, whose reason still names the survivors of run mut_h6.
+
+
+Reset of the error latency
+--------------------------
+
+A one-line fault outside the sign-off's draw drops the core-reset value of
+``err_latency`` in ``rtl/config_core.v`` (line 74, ``err_latency <= 5'd0;``
+made an empty statement). On commit 56d878f every bench run passes with it.
+After a core reset alone the APB side replays its whole configuration, CTRL
+included, so the core's ERR_LATENCY is written again before any tap is
+enabled and the reset value is never used. It is used only when both resets
+are applied and the core leaves its reset first, so that nothing is replayed,
+and only if ERR_LATENCY was not 0 before the resets. No run wrote CTRL before
+such a reset.
+
+``reset_both`` now ends with one more reset of that order, after a CTRL write
+of error latency 9 and phase 3. After it CTRL reads 0, and tap 1 gets STEP
+(mu_g 32, mu_d 96), GAIN_INIT and TAP_CTRL, and adapts for 150 cycles with no
+CTRL write, so its updates pair each error with the regressors of latency 0
+and take phase 0. The run grew from 5,200 to 6,200 clk lines. Its earlier episodes
+keep their APB and reset timing (the pclk vectors and ``rst_n`` are the same
+up to the new episode), although the longer run draws other main-path noise. The bench (Verilator, as the sign-off builds it,
+with the four-state run's ICG stand-in) was run on the RTL and on two copies
+of it in ``build/``, which are not committed:
+
+=================================  ======================  ======================
+RTL                                ``reset_both`` before   ``reset_both`` after
+=================================  ======================  ======================
+as committed                       BENCH PASS              BENCH PASS
+line 74 emptied (``err_latency``)  BENCH PASS              BENCH FAIL: 731 clk
+                                                           lines and 2 pclk lines
+                                                           differ, ``out_data``
+                                                           first in clk cycle 5469
+line 75 emptied (``lms_phase``)    BENCH PASS              BENCH FAIL: 728 clk
+                                                           lines and 2 pclk lines
+                                                           differ, ``out_data``
+                                                           first in clk cycle 5471
+=================================  ======================  ======================
+
+No RTL was changed for this.

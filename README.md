@@ -47,6 +47,7 @@ The sign-off's size check passes at both levels (46,223 cells at the top and 54,
 - The top's function, equivalence, crossings, constraints and exceptions pass in release-1.
 - The floorplan, Vt and scan targets of both levels pass in release-1, and the scan shift runs through every chain (3 in the tile, 25 in the top).
 - A live read that a core reset overtakes after cycle A returns the snapshot of A or ends with `apb_pslverr`, since the snapshot changes in cycle A alone (commit cac4f84); the bench run `reset_core` reads it across resets from 6.8 to 13.1 ns after A and failed 10 of 12 reads before the change. At three taps the delay stops at the 17-bit cap of 8,191 15/16 UI; `make delay-cap` (a CI step) failed before the change and passes after it.
+- A core reset that nothing replays (both resets, the core released first) leaves ERR_LATENCY and the LMS phase at 0: `reset_both` ends with such a reset after a CTRL write of latency 9 and phase 3, and fails on copies of the RTL without either reset value, where it passed before (`runs/mutants.rst`, Reset of the error latency).
 - The chain links into the tiles keep their hold check in function (commit 1ef5a02), so the clock tree's, the route's and the ECO's hold repair see them, and the top's finish report lists their hold slack.
 - The clock-tree stage's scan restitch keeps the logic since commit cfdf848: the sign-off's equivalence check passes on the routed tops top-51n and top-53n, and all 25 chains of top-53n's final netlist (and of top-51's clock-tree netlist) shift through in our own test.
 
