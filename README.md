@@ -61,7 +61,7 @@ Figures are those of the layout of record, release-1, unless a run is named. Sin
 - Top static IR drop of 46.6% on release-1; on the routed tops of the current grid 18.0% on VDD and 16.4% on VSS (top-51n) and 18.3% and 16.7% (top-53n), with each tile at its own run's 30.5 mW (est.). With a feed on every M9 strap every 10.8 um the grid below M9 still leaves 6.2% (ir-1 to ir-7 on a copy of release-1). The item stays open with its cause in the specification's Power section.
 - Floating-tap latency, 21 cycles from the ADC port to the output at D_MIN (769 UI) where the requirements allow 19, because D_MIN holds the word queues' read lead and reserve on top of the 14 cycles between the paths; the targets check measures it and fails (`signoff/pending`, floating-latency).
 - The setup of a scan chain link from a register behind a top clock gate is timed in no mode: the function mode cuts the setup of every scan input, and the shift mode, which holds `scan_en` at 1, gives those registers no clock. Their hold is timed in function.
-- Top mutants, 25 of 30 caught (run so_mut, registered read address, and CI on d4d9efe), because five survivors cannot be reached from the ports.
+- Top mutants, 25 of 30 caught (run so_mut, registered read address, and CI on d4d9efe and on 3adaf3a, with the same survivors), because five survivors cannot be reached from the ports.
 - Tile control mutants at a release, 12 of 20 caught by the top's bench. The six survivors change only clock-gate enables, which the top masks at its ports. `make gate-check` catches all six on RTL, but the sign-off's bench may not reach inside the design.
 - The top's Vt recovery (run topvt-1 on release-1: SLVT 14.1% to 8.1%, own leakage 129.3 to 82.3 uW) and `make handoff` are in the release target. In release-2, the first clean run with them, the top's Vt stage stopped on its own guard (one endpoint under its floor with no changed cell in its fan-in), on a layout whose ECO had taken setup to -1.9 ns. The Vt stages of both levels now share their procedures (`flow/common/vt.tcl`), and gave the same databases as before at both levels.
 - The locked limits add 5 mW to each SRAM's own Liberty power, so the drop analysis counts 11.2 mW a macro where the requirement says 5 mW (`signoff/pending`, lock-sram-power).
@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make handoff` | writes the views of the Vt-recovered tile and the product top to `build/handoff`, with a manifest and a read-back check |
 | `make ci` | the test command, which `.ci/run` calls on every landing |
 
-CI passed 9 of 9 steps on commit d4d9efe in a fresh clone with an empty HOME, in 10 min 48 s on seven cores.
+CI passed 9 of 9 steps on commit 3adaf3a in a fresh clone with an empty HOME, in 19 min 1 s on seven cores (10 min 48 s on commit d4d9efe; this time the tile flow step took 15 min 31 s beside the others).
 
 `runs/patches/` keeps the scripts and floorplan patches of trials that the flow does not use, outside the build and CI. The record that names each one gives the commit it runs at: the east-pin and mesh scripts on release-1's clone (commit 598ca16), the patches of top-52 to top-54 on commit ca8ad00, that of top-55 on commit d4d9efe, and the earlier ones in the sixth to eleventh passes.
 
