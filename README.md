@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command, which is the project's sign-o
 | `make handoff` | writes the views of the Vt-recovered tile and the product top to `build/handoff`, with a manifest and a read-back check |
 | `make ci` | the test command, which `.ci/run` calls on every landing |
 
-CI passed 9 of 9 steps on commit 3adaf3a in a fresh clone with an empty HOME, in 19 min 1 s on seven cores (10 min 48 s on commit d4d9efe; this time the tile flow step took 15 min 31 s beside the others).
+CI passed 9 of 9 steps on commit 3adaf3a in a fresh clone with an empty HOME, in 19 min 1 s on seven cores (10 min 48 s on commit d4d9efe; this time the tile flow step took about 15 min 20 s beside the others).
 
 `runs/patches/` keeps the scripts and floorplan patches of trials that the flow does not use, outside the build and CI. The record that names each one gives the commit it runs at: the east-pin and mesh scripts on release-1's clone (commit 598ca16), the patches of top-52 to top-54 on commit ca8ad00, that of top-55 on commit d4d9efe, and the earlier ones in the sixth to eleventh passes.
 
